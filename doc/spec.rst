@@ -500,8 +500,14 @@ partitions, next to partition wires that the partition's own extraction
 sees with empty neighbours. The partition must therefore close setup
 and slew on an extraction with the open tracks filled and
 representative M7 metal above, and hold on the extraction with them
-empty. This rule applies from the routed partition on and is not yet
-run.
+empty. The top's metal is modelled as a 32 nm wire on every open M6
+track (12 nm plus a multiple of 192 nm) and on every other M7 track
+(half density, 128 nm pitch), all tied to VSS, so that the extraction
+counts them as grounded neighbours over the whole partition
+(``make path-filled-check``). Grounded neighbours give the coupling
+capacitance but no crosstalk delay from switching aggressors, and the
+project's flow runs no crosstalk analysis. On the routed partition of run p14-route this read setup
++109.2 ps and no slew miss at the slow corner.
 
 Floorplan
 ---------

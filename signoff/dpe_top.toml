@@ -15,6 +15,17 @@ lef = "$partition_lef"
 gds = "build/dpe_path/results/asap7/dpe_path/base/6_final.gds"
 lib = { slow = "$partition_views/dpe_path_slow.lib", fast = "$partition_views/dpe_path_fast.lib", typical = "$partition_views/dpe_path_typical.lib" }
 
+[files]
+synth = "build/dpe_top/results/asap7/dpe_top/base/1_2_yosys.v"
+odb = "build/dpe_top/results/asap7/dpe_top/base/6_final.odb"
+gds = "build/dpe_top/results/asap7/dpe_top/base/6_final.gds"
+
+# Supply feed points, one a rail every 40 um on the M9 straps
+[power]
+# written by scripts/power_sources.py from the top's grid
+sources.VDD = [["M9", 17.000, 20.000], ["M9", 57.000, 20.000], ["M9", 97.000, 20.000], ["M9", 137.000, 20.000], ["M9", 177.000, 20.000], ["M9", 217.000, 20.000], ["M9", 257.000, 20.000], ["M9", 297.000, 20.000], ["M9", 337.000, 20.000], ["M9", 17.000, 60.000], ["M9", 57.000, 60.000], ["M9", 97.000, 60.000], ["M9", 137.000, 60.000], ["M9", 177.000, 60.000], ["M9", 217.000, 60.000], ["M9", 257.000, 60.000], ["M9", 297.000, 60.000], ["M9", 337.000, 60.000], ["M9", 17.000, 100.000], ["M9", 57.000, 100.000], ["M9", 97.000, 100.000], ["M9", 137.000, 100.000], ["M9", 177.000, 100.000], ["M9", 217.000, 100.000], ["M9", 257.000, 100.000], ["M9", 297.000, 100.000], ["M9", 337.000, 100.000], ["M9", 17.000, 140.000], ["M9", 57.000, 140.000], ["M9", 97.000, 140.000], ["M9", 137.000, 140.000], ["M9", 177.000, 140.000], ["M9", 217.000, 140.000], ["M9", 257.000, 140.000], ["M9", 297.000, 140.000], ["M9", 337.000, 140.000], ["M9", 17.000, 180.000], ["M9", 57.000, 180.000], ["M9", 97.000, 180.000], ["M9", 137.000, 180.000], ["M9", 177.000, 180.000], ["M9", 217.000, 180.000], ["M9", 257.000, 180.000], ["M9", 297.000, 180.000], ["M9", 337.000, 180.000], ["M9", 17.000, 220.000], ["M9", 57.000, 220.000], ["M9", 97.000, 220.000], ["M9", 137.000, 220.000], ["M9", 177.000, 220.000], ["M9", 217.000, 220.000], ["M9", 257.000, 220.000], ["M9", 297.000, 220.000], ["M9", 337.000, 220.000]]
+sources.VSS = [["M9", 42.000, 40.000], ["M9", 82.000, 40.000], ["M9", 122.000, 40.000], ["M9", 162.000, 40.000], ["M9", 202.000, 40.000], ["M9", 242.000, 40.000], ["M9", 282.000, 40.000], ["M9", 322.000, 40.000], ["M9", 42.000, 80.000], ["M9", 82.000, 80.000], ["M9", 122.000, 80.000], ["M9", 162.000, 80.000], ["M9", 202.000, 80.000], ["M9", 242.000, 80.000], ["M9", 282.000, 80.000], ["M9", 322.000, 80.000], ["M9", 42.000, 120.000], ["M9", 82.000, 120.000], ["M9", 122.000, 120.000], ["M9", 162.000, 120.000], ["M9", 202.000, 120.000], ["M9", 242.000, 120.000], ["M9", 282.000, 120.000], ["M9", 322.000, 120.000], ["M9", 42.000, 160.000], ["M9", 82.000, 160.000], ["M9", 122.000, 160.000], ["M9", 162.000, 160.000], ["M9", 202.000, 160.000], ["M9", 242.000, 160.000], ["M9", 282.000, 160.000], ["M9", 322.000, 160.000], ["M9", 42.000, 200.000], ["M9", 82.000, 200.000], ["M9", 122.000, 200.000], ["M9", 162.000, 200.000], ["M9", 202.000, 200.000], ["M9", 242.000, 200.000], ["M9", 282.000, 200.000], ["M9", 322.000, 200.000]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpe_top_func.sdc"]
@@ -68,3 +79,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the functional comparison holds the scan enable and the clock-gate test enable at 0, and shift is simulated by the project's own scan check"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where scan chains 0 to 15 leave a partition for the top's flops, transparent while clk is low; the flow inserts them with the chains, and each drives only the scan input of the top's first flop on its chain"

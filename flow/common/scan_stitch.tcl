@@ -125,6 +125,70 @@ proc scan_output_net {block iterm} {
   return $net
 }
 
+# A chain whose input feeds a hardened partition's scan input runs through
+# that partition's chain first: the level's own flops then start behind a
+# lockup latch on the partition's scan output. The latch (transparent while
+# the clock is low) holds the partition's last bit through the high phase,
+# so the first flop of the level takes it half a period after it left the
+# partition, whatever the skew between the two clock trees. Returns the net
+# that feeds the level's first flop.
+# The partition's scan input can lie behind repeaters that the placer's
+# timing-driven passes put on the long wire from the port.
+proc scan_partition_inputs {net depth} {
+  set found {}
+  if {$depth > 16} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[\d+\])?$} [[$iterm getMTerm] getName]]} {
+      lappend found $iterm
+    } elseif {[$iterm isInputSignal] && [scan_buffer_input $master_name] eq [[$iterm getMTerm] getName]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_partition_inputs $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_through_partition {block net clock chain} {
+  set crossings [scan_partition_inputs $net 0]
+  if {![llength $crossings]} {
+    return $net
+  }
+  if {[llength $crossings] > 1} {
+    utl::error FLW 837 "scan chain $chain enters [llength $crossings] partition chains"
+  }
+  set iterm [lindex $crossings 0]
+  set inst [$iterm getInst]
+  set output_name [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+  set output [$inst findITerm $output_name]
+  if {$output eq "NULL"} {
+    utl::error FLW 838 "[$inst getName] has no pin $output_name"
+  }
+  set partition_net [$output getNet]
+  if {$partition_net eq "NULL"} {
+    set partition_net [odb::dbNet_create $block "scan_lockup_${chain}_d"]
+    $output connect $partition_net
+  } elseif {[llength [$partition_net getITerms]] > 1 || [llength [$partition_net getBTerms]]} {
+    utl::error FLW 839 "[$inst getName]/$output_name already drives [$partition_net getName]"
+  }
+  set clock_net [[$block findBTerm $clock] getNet]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)] scan_lockup_$chain]
+  set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+  [$latch findITerm D] connect $partition_net
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q] connect $latch_net
+  set pin [$output getBBox]
+  $latch setLocation [$pin xMin] [$pin yMin]
+  $latch setPlacementStatus PLACED
+  utl::info FLW 840 "scan chain $chain: [$inst getName] chain [regsub -all {\D} $output_name {}] and lockup latch scan_lockup_$chain ahead of the flops on $clock"
+  return $latch_net
+}
+
 # scan flops by clock
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -166,6 +230,7 @@ dict for {clock count} $::env(SCAN_CLOCK_CHAINS) {
     set members [lrange $ordered $first $last]
 
     set previous [scan_input_net $block [scan_port $block $::env(SCAN_IN_PORT) $chain]]
+    set previous [scan_through_partition $block $previous $clock $chain]
     foreach inst $members {
       [$inst findITerm SI] connect $previous
       set previous [scan_output_net $block [$inst findITerm QN]]

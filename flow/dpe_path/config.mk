@@ -87,4 +87,4 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # global route
-export POST_GLOBAL_ROUTE_TCL = $(PATH_FLOW_DIR)/global_route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/global_route_repair.tcl

@@ -12,6 +12,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_BLACKBOXES = dpe_path
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dpe_top_func.sdc
+# the flow unsets SDC_FILE after synthesis, and the tree step reads it again
+export DPE_TOP_SDC = $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
@@ -66,8 +68,10 @@ export POST_DETAIL_PLACE_TCL = $(DPE_TOP_FLOW)/after_legalize.tcl
 export LAYER_PARASITICS_FILE = $(DPE_TOP_FLOW)/layer_rc.tcl
 
 # routing layers: signals M2 to M7, supplies up to M9
+# The clock range binds only clock nets that drive no register: the trunk
+# and the tree builder's upper levels. Leaf nets take the signal range.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # scan: one chain for the APB domain, sixteen for the core; synchronizers
@@ -77,8 +81,27 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_CLOCK_CHAINS = clk 16 pclk 1
 export SCAN_EXCLUDE = *sync.*
+# Chains 0 to 15 pass a partition's chain first, then a lockup latch.
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+# Hold margin in ps: flat timing across the hierarchy reads hold 4 to 6 ps
+# worse than the top alone.
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The top's registers are aimed at the middle of the partitions' own tree
+# latencies (min to max clock-tree path of the slow view).
+export PRE_CTS_TCL = $(DPE_TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(DPE_TOP_FLOW)/clock_finish.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_LATENCY_POINT = 0.5
+
+# global route: slew repair at the routed estimate, then hold
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route_repair.tcl
