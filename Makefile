@@ -8,7 +8,7 @@ TOP_CORES ?= $(NUM_CORES)
 
 .PHONY: all ci test bench function model-test own-tests early floorplan-check signoff signoff-path signoff-top clean
 
-all: path-final top-place
+all: path-final path-views top-final
 
 include flow/dpe_path.mk
 include flow/dpe_top.mk
@@ -53,7 +53,7 @@ test: ci
 signoff-path: path-final path-views
 	signoff run signoff/dpe_path.toml --out $(SIGNOFF_OUT)/dpe_path
 
-signoff-top: top-place
+signoff-top: top-final
 	signoff run signoff/dpe_top.toml --out $(SIGNOFF_OUT)/dpe_top
 
 signoff: signoff-path signoff-top check-own

@@ -430,6 +430,62 @@ In the ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks
 run at 10 ns. The clock-gate test enables come straight from the
 ``test_mode`` pin at both levels, never through a port register.
 
+Scan
+----
+
+Every flop of both levels is a scan flop except the synchronizers and
+the asynchronous-reset flops behind them. The flow swaps the flops for
+``SDFH`` cells after floorplanning and stitches the chains by location
+after global placement, one clock to a chain, in a serpentine order
+over strips eight rows tall. ``SDFH`` has an inverted output only, so a
+chain of odd length delivers its input inverted.
+
+=========  ======  ===================================================
+level      chains  content
+=========  ======  ===================================================
+dpe_path   4       ``clk`` flops, about 742 each
+dpe_top    16      ``clk``: partition chain, lockup latch, top flops
+dpe_top    1       ``pclk`` flops (chain 16)
+=========  ======  ===================================================
+
+Top chain ``n`` (0 to 15) enters partition ``n / 4`` (``u_path_left``,
+``u_path_upleft``, ``u_path_up``, ``u_path_upright``) at its chain
+``n mod 4``; the partition's scan output feeds a ``DLLx1`` lockup latch
+(transparent while ``clk`` is low), which feeds the first top flop of
+the chain. The latch holds the partition's last bit through the high
+phase, so the top's first flop takes it half a period after it left the
+partition, whatever the skew between the two trees. A top chain is
+about 1,167 flops long. ``make check-scan_shift`` shifts every chain of
+a level's netlist in Icarus with the kit's cell models.
+
+Clock trees
+-----------
+
+Partition. A root buffer at the clock pin drives the trunk on M5 and M6
+to a hub at the centroid of the clock sinks, where the section clock
+gates, a tap for the free-running registers and a tap for the six store
+macros stand. The tree builder grows a tree under each gate and under
+the free-running tap; each store macro gets a buffer of its own beside
+its clock pin. Each tree is delayed at the hub until its mean latency at
+the slow corner is within half a buffer of the latest, and the store
+macros are aimed 30 ps earlier, since their inputs need 50 ps of hold.
+
+Top. The clock enters at the south edge of the spine. A root buffer at
+the pin and a repeater halfway drive the trunk on M7 up the spine to
+the hub at the centre of the four partition clock pins. There a split
+driver feeds, on a short net, the hub driver and one tap per partition;
+each tap drives the M6 wire across to a driver within about a micron of
+its partition's clock pin, outside the partition's halo. The hub driver
+feeds the section clock gates, a tap for the free-running registers and
+lockup latches, and one tap per line-buffer channel, whose driver in
+the channel feeds a buffer beside each macro's clock pin. ``pclk`` gets
+a tree of its own from the tree builder. The top's sections are
+balanced at the hub as in the partition. The partitions' registers see
+their pin's arrival plus their own tree, which the partition's slow view
+gives as its clock-tree path (157.6 to 232.6 ps); the top's registers
+are aimed at the middle of that range by delay stages after the
+partition taps or ahead of the hub driver, whichever side is earlier.
+
 Sizing
 ------
 

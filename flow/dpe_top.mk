@@ -1,11 +1,15 @@
-# dpe_top flow on ORFS: top-views, top-synth, top-floorplan, top-place, top-timing, top-check
+# dpe_top flow on ORFS: top-views, top-synth to top-final, top-timing, top-check, top-image
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 4
 TOP_WORK = $(CURDIR)/build/dpe_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dpe_top/base
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_PARTITION_DB = $(CURDIR)/build/dpe_path/results/asap7/dpe_path/base/3_place.odb
+# The partition's views: those of the routed partition (path-views), or,
+# with TOP_PARTITION_DB naming a placed partition database, views written
+# from it (the early check in continuous integration).
+TOP_PARTITION_DB ?=
+TOP_PARTITION_VIEWS = $(CURDIR)/build/dpe_path/views
 
 # The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so only the command line overrides them.
 # DFFHQx4 has no scan twin; the ICG cells stay usable because the RTL instantiates them.
@@ -17,10 +21,21 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   MAKE_TRACKS=$(CURDIR)/flow/common/make_tracks.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-timing top-check top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-image top-clean
 
-# Partition views from its placed database, one corner a session; until that
-# database exists, a placeholder abstract from the RTL port list.
+# Partition views, one corner a session. The routed partition's libraries
+# are copied, and its abstract gets the top's obstructions (M1 to M5 closed,
+# M6 open on every third track); a placed database gets views of its own.
+ifeq ($(TOP_PARTITION_DB),)
+$(TOP_VIEWS)/dpe_path.lef: $(TOP_PARTITION_VIEWS)/dpe_path.lef flow/dpe_top/partition_abstract.py
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow fast typical; do \
+	  cp $(TOP_PARTITION_VIEWS)/dpe_path_$$corner.lib $(TOP_VIEWS)/dpe_path_$$corner.lib || exit 1; \
+	done
+	cp $(TOP_PARTITION_VIEWS)/dpe_path.lef $(TOP_VIEWS)/dpe_path_written.lef
+	python3 flow/dpe_top/partition_abstract.py reserve \
+	  --lef $(TOP_VIEWS)/dpe_path_written.lef --out $@
+else
 $(TOP_VIEWS)/dpe_path.lef: $(TOP_PARTITION_DB) flow/dpe_top/partition_views.tcl flow/dpe_top/partition_abstract.py
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
@@ -31,11 +46,16 @@ $(TOP_VIEWS)/dpe_path.lef: $(TOP_PARTITION_DB) flow/dpe_top/partition_views.tcl 
 	done
 	python3 flow/dpe_top/partition_abstract.py reserve \
 	  --lef $(TOP_VIEWS)/dpe_path_written.lef --out $@
+endif
+
+# the routed partition and its views, when the top asks for them first
+$(TOP_PARTITION_VIEWS)/dpe_path.lef:
+	$(MAKE) --no-print-directory path-final path-views
 
 $(TOP_VIEWS)/dpe_path_stub.lef: rtl/dpe_path.sv rtl/dpe_pkg.sv flow/dpe_top/partition_abstract.py
 	python3 flow/dpe_top/partition_abstract.py stub --rtl rtl --out $@
 
-top-views: $(TOP_VIEWS)/$(if $(wildcard $(TOP_PARTITION_DB)),dpe_path.lef,dpe_path_stub.lef)
+top-views: $(TOP_VIEWS)/dpe_path.lef
 
 top-synth: top-views
 	$(TOP_ORFS) synth
@@ -46,8 +66,30 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
-top-timing: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# Global route alone, to judge congestion and timing before detailed routing
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+# 6_final.odb, its extracted SPEF and netlist, and the GDS
+top-final: top-route
+	$(TOP_ORFS) finish
+
+# Layout picture of the final top
+top-image:
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP_WORK)/dpe_top.png \
+	  -r flow/dpe_path/layout_image.py
+
+# Setup of a stage's database under the functional constraints: make top-timing TOP_STAGE=4_cts
+TOP_STAGE ?= 3_place
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/timing_report.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing \
+	  TIMING_STAGE=$(TOP_STAGE)
 
 top-check: top-place
 	openroad -no_init -exit -python scripts/check_floorplan.py \

@@ -57,3 +57,15 @@ clocks and estimated wires.
      - 19,934 (+6 macros)
      - 114.048 x 112.32
      - `p14-route <p14-route.rst>`_
+   * - p14-signoff
+     - a5e368b
+     - dpe_path
+     - SIGNOFF PASS
+     - +108.8
+     - 0
+     - +5.97
+     - 0
+     - 0
+     - 20,262 (+6 macros)
+     - 114.048 x 112.32
+     - `p14-signoff <p14-signoff.rst>`_

@@ -5,3 +5,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # analysis (PSM-0021). The values are those of sign-off's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform's clock estimate is 51 ohm/um. It applies to the clock nets
+# that drive no register, which the router keeps on M6 and M7 (12 and
+# 13 ohm/um); leaf nets take the signal estimate.
+set_wire_rc -clock -layer M6

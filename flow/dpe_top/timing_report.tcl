@@ -1,10 +1,24 @@
-# Setup at the slow corner on the placed top: totals, the worst paths, and
-# the failing endpoints by unit
+# Setup at the slow corner of one stage of the top (TIMING_STAGE, default
+# 3_place) under the functional constraints: totals, the worst paths, and
+# the failing endpoints by unit. From the tree on, clocks are propagated,
+# and from global route on the wires are those of the global route.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_place"}]
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
+load_design $stage.odb $stage.sdc
+read_sdc $::env(DPE_TOP_SDC)
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-set report $::env(REPORTS_DIR)/3_place_timing.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
