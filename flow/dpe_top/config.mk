@@ -104,4 +104,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_LATENCY_POINT = 0.5
 
 # global route: slew repair at the routed estimate, then hold
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DPE_TOP_FLOW)/global_route_repair.tcl

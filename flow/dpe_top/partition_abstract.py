@@ -18,7 +18,9 @@ PIN_LENGTH_UM = 0.192
 PIN_TRACK_STEP = 3
 PIN_TOP_MARGIN_UM = 2.0
 STRAP_PERIOD_TRACKS = 42
-EDGE_CLEARANCE_UM = 0.06
+# M4 beside a wide shape wants 72 nm of spacing: the first and last pins
+# of the column lost their access point at 60 nm.
+EDGE_CLEARANCE_UM = 0.12
 
 
 def rect(x0, y0, x1, y1):
