@@ -10,8 +10,11 @@ source $::env(PROJECT_ROOT)/flow/common/global_route_repair.tcl
 # The session holds the constraints that the tree step wrote (the
 # functional mode with the test pins free) with propagated clocks.
 estimate_parasitics -global_routing
+# Sizing, Vt and pin swaps only: with buffering, one move left a net that
+# no buffering could repair (RSZ-2021), setup fell to -800 ps and the
+# incremental router stopped (GRT-0228).
 global_route -start_incremental
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
