@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by engineers who
-had no part in it. Each finding below came with a failing case. The
-table keeps the case, its severity, the fix and the test or run that
-covers it. Where the cover is not built yet, the column says so.
+The plan was reviewed twice against the requirements, each review made
+from the requirements and the plan alone, apart from the writing of the
+plan. Each finding below came with a failing case. The table keeps the
+case, its severity, the fix and the test or run that covers it. Where
+the cover is not built yet, the column says so.
 
 First review
 ------------

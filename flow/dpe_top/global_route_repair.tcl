@@ -7,7 +7,23 @@
 # after the tree's. The shared script repairs slew and hold only.
 source $::env(PROJECT_ROOT)/flow/common/global_route_repair.tcl
 
-# Output ports still over the slew limit: the scan outputs leave at the
+# The session holds the constraints that the tree step wrote (the
+# functional mode with the test pins free) with propagated clocks.
+estimate_parasitics -global_routing
+# Sizing, Vt and pin swaps only: with buffering, one move left a net that
+# no buffering could repair (RSZ-2021), setup fell to -800 ps and the
+# incremental router stopped (GRT-0228).
+global_route -start_incremental
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+# Last, output ports still over the slew limit: the scan outputs leave at the
 # west edge, 70 um or more from the buffer that the port repair left among
 # the channel's repeaters, and the slew repair passes add no buffer on a
 # port's net (123 ps at the port). A chain of buffers, one every 30 um on
@@ -75,21 +91,5 @@ if {[llength $slow_ports]} {
   estimate_parasitics -global_routing
 }
 
-# The session holds the constraints that the tree step wrote (the
-# functional mode with the test pins free) with propagated clocks.
-estimate_parasitics -global_routing
-# Sizing, Vt and pin swaps only: with buffering, one move left a net that
-# no buffering could repair (RSZ-2021), setup fell to -800 ps and the
-# incremental router stopped (GRT-0228).
-global_route -start_incremental
-repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing_helper -hold
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
