@@ -34,6 +34,9 @@ export RAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(RAM_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(RAM_LIB)
+# the routed partition's layout goes into the top's GDS; the line-buffer
+# macros stay empty cells (the platform's GDS_ALLOW_EMPTY)
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/dpe_path/results/asap7/dpe_path/base/6_final.gds
 
 # timing corners
 export CORNERS = slow fast
