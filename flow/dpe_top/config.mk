@@ -108,3 +108,6 @@ export PARTITION_LATENCY_POINT = 0.5
 
 # global route: slew repair at the routed estimate, then hold
 export POST_GLOBAL_ROUTE_TCL = $(DPE_TOP_FLOW)/global_route_repair.tcl
+
+# final report: each port's net named after the port
+export PRE_FINAL_REPORT_TCL = $(DPE_TOP_FLOW)/port_net_names.tcl
