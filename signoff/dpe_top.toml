@@ -84,3 +84,41 @@ reason = "scan chains are stitched in layout; the functional comparison holds th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where scan chains 0 to 15 leave a partition for the top's flops, transparent while clk is low; the flow inserts them with the chains, and each drives only the scan input of the top's first flop on its chain"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB words are 32-bit aligned and address bits 1:0 are ignored, as the interface specification states; no register of its table has a field above bit 19, so write-data bits 31 to 20 are not stored"
+
+# clk and pclk crossings (the specification's configuration and status handshakes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_send.request", "u_config_receive.acknowledge", "u_status_send.request", "u_status_receive.acknowledge"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_send.bundle_p1", "u_config_send.bundle_p2", "u_config_send.bundle_p2_shift", "u_config_send.bundle_rows", "u_config_send.bundle_groups"]
+to = ["u_front.u_input.pending_p1", "u_front.u_input.pending_p2", "u_front.u_input.pending_p2_shift", "u_front.u_input.pending_rows", "u_front.u_input.pending_groups"]
+reason = "configuration bundle held in pclk registers from the request toggle until its acknowledge; the core loads it when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_send.held_frames", "u_status_send.held_ready"]
+to = ["u_status_receive.frames", "u_status_receive.core_ready"]
+reason = "status bundle held in clk registers from the request toggle until its acknowledge; the APB side loads it when the synchronized request toggles"
+
+# asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.reset_out_n", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.reset_out_n"]
+modes = ["func"]
+reason = "the core reset, asynchronous; it reaches only the core reset synchronizer and its copy in the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.reset_out_n"]
+modes = ["func"]
+reason = "the APB reset, asynchronous; it reaches only the APB reset synchronizer"

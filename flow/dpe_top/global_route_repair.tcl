@@ -49,14 +49,15 @@ proc port_repeaters {block name} {
   set count [expr {max(1, int(ceil($distance / double([ord::microns_to_dbu 30.0]))) - 1)}]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   # from the port toward the driver: each buffer drives the net toward the port
-  set load_net [odb::dbNet_create $block ${name}_repeated_0]
+  set plain [regsub -all {\[(\d+)\]} $name {_\1}]
+  set load_net [odb::dbNet_create $block ${plain}_repeated_0]
   $term disconnect
   $term connect $load_net
   for {set index 1} {$index <= $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${name}_repeater_$index]
+    set buffer [odb::dbInst_create $block $master ${plain}_repeater_$index]
     [$buffer findITerm Y] connect $load_net
     if {$index < $count} {
-      set load_net [odb::dbNet_create $block ${name}_repeated_$index]
+      set load_net [odb::dbNet_create $block ${plain}_repeated_$index]
       [$buffer findITerm A] connect $load_net
     } else {
       [$buffer findITerm A] connect $net

@@ -6,6 +6,14 @@
 # two drivers. Each such pair swaps names, the inner net taking the
 # suffix _driven; wires and connections stay as they are.
 set block [ord::get_db_block]
+
+# A bus index inside a name (scan_out[4]_driven) is escaped one way in the
+# netlist and another in the SPEF, and the two no longer meet, so inner
+# nets take the index with underscores (scan_out_4_driven).
+proc plain_name {name} {
+  return [regsub -all {\[(\d+)\]} $name {_\1}]
+}
+
 set renamed 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
@@ -15,8 +23,8 @@ foreach term [$block getBTerms] {
   }
   set other [$block findNet $name]
   if {$other ne "NULL"} {
-    if {![$other rename ${name}_driven]} {
-      utl::error FLW 971 "net $name could not be renamed ${name}_driven"
+    if {![$other rename [plain_name ${name}_driven]]} {
+      utl::error FLW 971 "net $name could not be renamed [plain_name ${name}_driven]"
     }
   }
   if {![$net rename $name]} {
@@ -25,3 +33,27 @@ foreach term [$block getBTerms] {
   incr renamed
 }
 utl::info FLW 973 "$renamed port nets renamed to their ports"
+
+# nets of the port repeaters named by the global-route hook
+set plain 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regexp {\[\d+\]_} $name] && [$block findBTerm $name] eq "NULL"} {
+    if {![$net rename [plain_name $name]]} {
+      utl::error FLW 974 "net $name could not be renamed [plain_name $name]"
+    }
+    incr plain
+  }
+}
+utl::info FLW 975 "$plain inner nets renamed without a bus index"
+set plain 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {\[\d+\]_repeater_} $name]} {
+    if {![$inst rename [plain_name $name]]} {
+      utl::error FLW 976 "instance $name could not be renamed [plain_name $name]"
+    }
+    incr plain
+  }
+}
+utl::info FLW 977 "$plain port repeaters renamed without a bus index"
