@@ -500,6 +500,35 @@ position a cycle. The top remains well above its planned 16,000 cells:
 its vertical delay, matching lanes and return side are larger than the
 plan assumed, and the figures of each run are in the run records.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at its state of commit 26abc3c (14 candidates), the
+last change to ``rtl/``. The first full pass of both levels through
+routing and sign-off (runs p14-signoff and t14-route) called for no
+change to it: each level meets setup and hold in its own sign-off run,
+and the top's tightest path, the ``u_front.u_input`` flow control,
+closed by sizing at global route. Two open items may still call for
+one: flat timing across the levels misses setup by 66.3 ps on a path
+not yet traced, and the gate-level runs from the all-ones start state
+trip the store's access assertion before reset. Any later change to
+``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit. Figures at the freeze:
+
+==========================  ======================  ======================
+figure                      partition (each of 4)   top
+==========================  ======================  ======================
+synthesized cells           14,989                  25,858
+placed cells (sign-off)     20,262                  38,831
+registers                   2,966                   6,960
+standard-cell area          2,861.7 um²             5,741.1 um²
+macros                      6 (4,213.4 um²)         14 and 4 partitions
+die                         114.048 x 112.32 um     345.168 x 233.496 um
+==========================  ======================  ======================
+
+The partition figures are those of run p14-signoff and the top's those
+of run t14-route.
+
 Timing plan
 -----------
 

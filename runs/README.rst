@@ -69,3 +69,27 @@ clocks and estimated wires.
      - 20,262 (+6 macros)
      - 114.048 x 112.32
      - `p14-signoff <p14-signoff.rst>`_
+   * - t14-route
+     - 7964420
+     - dpe_top
+     - routed, GDS, signoff run (FAIL: ir)
+     - +6.3
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 38,831 (+14 macros, 4 partitions)
+     - 345.168 x 233.496
+     - `t14-route <t14-route.rst>`_
+   * - c1-clean
+     - a72c419 and later top commits
+     - both
+     - clean make signoff; partition FAIL (ir, record)
+     - +100.5 / +9.0
+     - 0
+     - +7.48 / +3.85
+     - 0
+     - 0
+     - 20,104 / 38,695
+     - as above
+     - `c1-clean <c1-clean.rst>`_

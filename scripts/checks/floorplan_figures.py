@@ -151,6 +151,9 @@ def ir_drop(path):
     if not check or check.get("status") not in ("pass", "fail"):
         return None
     value = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    # the command writes a figure as {"value": ..., "recorded": ..., "scale": ...}
+    if isinstance(value, dict):
+        value = value.get("value")
     return float(value) if value is not None else None
 
 

@@ -10,37 +10,51 @@ cycle at 1.0 GHz. It is built on ASAP7 for the automotive Grade 2
 profile as a top level (`dpe_top`, 14 line-buffer macros) and four
 identical hardened path partitions (`dpe_path`, six macros each).
 
-![dpe_top placed](runs/dpe_top_place.png)
+![dpe_top routed](runs/dpe_top_final.png)
 
-The top after placement (run t14-place): the four partitions, the spine
-with a line-buffer bank at each end, and the logic band level with the
-channel.
+The routed top (run t14-route): the four partitions with their routed
+layouts, the spine with a line-buffer bank at each end, the channel
+between the west partitions.
 
-**The design is not signed off.** The RTL, bench and constraints are
-complete and both levels are placed with the real clock. The partition
-is routed and every technical check of its sign-off run passes; the
-top's clock tree, routing and sign-off run are open. `signoff/pending` lists
-every open item.
+**The design is not signed off.** Both levels are routed and streamed,
+and `signoff run` has been made on each. The partition's database of
+record reads SIGNOFF PASS (run p14-signoff), but a clean rebuild from
+the committed flow misses its IR share (0.543% of 0.5%, run c1-clean).
+The top meets setup, hold, DRC and LVS in its own run and misses its
+IR share by far (run t14-route). `signoff/pending` lists every open
+item, a row each.
 
 ## Targets and measured results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition routed: setup +108.8 ps, hold +5.97 ps (FF); top placed: WNS +4.2 ps | p14-route, t14-place |
+| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +108.8 ps, hold +5.97 ps (FF); top setup +6.3 ps, hold +3.4 ps; flat across the levels setup -66.3 ps, hold -2.6 ps | p14-signoff, t14-route |
 | throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
-| placed cells, all levels | about 96,000 | about 99,800 (4 x 17,224 + 30,929) at 14 candidates | p14-route, t14-place |
+| placed cells, all levels | about 96,000 | 119,879 (4 x 20,262 + 38,831); 81,692 logic cells | p14-signoff, t14-route |
 | macros | 38 | 38 | RTL |
-| partition utilization | 53% | 53.3% placed (check script) | CI |
-| top utilization (own cells and macros over die less partitions) | 52% | 51.3% | t14-place |
-| top aspect | about 1.3:1 | 1.48:1, missed | t14-place |
-| SLVT share | at most 35% a level | 17.6% partition (16 candidates), 5.4% top | p16-place, t14-place |
-| partition channel | at most 12 um | 8.856 um | t14-place |
-| max transition 80 ps data | met | partition: met; top: 39 misses at placement | p14-route, t14-place |
-| clock slew 50 ps | met | partition: 36.2 ps at most | p14-route |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.489%; top not run | p14-route |
-| DRC, LVS | clean | partition clean; top not run | p14-route |
-| clock trunk on M5-M6 / M6-M7 | no segment below | partition: 46.8 um on M5-M6, pass; top open | p14-route |
-| coverage, mutants | 90%; 26/30 and 14/20 | pass at both levels (29/30, 17/20 at the top) | CI |
+| partition utilization | 53% | 55.7% final | own check, p14-signoff |
+| top utilization (own cells and macros over die less partitions) | 52% | 53.8% final | own check, t14-route |
+| top aspect | about 1.3:1 | 1.48:1, missed | t14-route |
+| SLVT share | at most 35% a level | 16.7% partition, 5.1% top | own check |
+| partition channel | at most 12 um | 8.856 um | own check |
+| max transition 80 ps data | met | partition met; top: `scan_out[8]` 91.6 ps | p14-signoff, t14-route |
+| clock slew 50 ps | met | partition 36.2 ps at most; top 54.5 ps at most (24 pins over) | own check |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.489% (0.543% rebuilt); top 8.54%, missed | p14-signoff, c1-clean, t14-route |
+| DRC, LVS | clean | clean at both levels | p14-signoff, t14-route |
+| clock trunk on M5-M6 / M6-M7 | no segment below | partition 46.8 um, pass; top 688.2 um on M6-M7 and 139.5 um below, missed | own check |
+| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check |
+| coverage, mutants | 90%; 26/30 and 14/20 | 100% lines and branches; 30/30 and 17/20 at the top | t14-route |
+
+## RTL freeze
+
+The RTL is frozen at commit 26abc3c, its last change; a later change to
+`rtl/` needs a reason from a report, a review or a failing test, named
+in its commit. At the freeze a partition has 14,989 synthesized and
+20,262 placed cells (2,861.7 um² of standard cells, six macros of
+4,213.4 um², 114.048 x 112.32 um), and the top 25,858 synthesized and
+38,831 placed cells (5,741.1 um², 14 macros and four partitions,
+345.168 x 233.496 um). The specification's RTL freeze section has the
+table and the open items that may still call for a change.
 
 ## Using it
 
@@ -59,9 +73,19 @@ partition flow through global placement with its constraint and
 layout checks, `signoff run --early` on both levels, the floorplan
 check and the four-state check.
 
-Other targets: `make path-final` and `make top-place` build the
-layouts, `make signoff` rebuilds every level and runs `signoff` and the
-project's own checks (`make check-own`).
+Other targets: `make path-final` and `make top-final` build the
+layouts to GDS (`path-views` writes the partition's abstract and its
+Liberty views, one corner a session, which the top reads), and
+`make signoff` rebuilds every level and runs `signoff` and the
+project's own checks (`make check-own`). `make top-timing TOP_STAGE=5_1_grt`
+reports a stage's setup under the functional constraints.
+
+The own checks stand beside `signoff`, which they do not repeat: scan
+shift through every chain, a four-state run, flat timing across the
+levels, clock-pin slew on the final layout, the clock-trunk report,
+and the floorplan figures (utilization, aspect, channels, SLVT share,
+IR split). Each is a script under `scripts/checks/`, tested in
+`tests/test_own_checks.py`.
 
 ## Layout of the repository
 
