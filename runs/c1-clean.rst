@@ -40,8 +40,9 @@ index inside the name (the fault that run t14-route mended); the
 gate-level runs from the all-ones start failed as in run t14-route.
 The project's own checks on its partition passed (trunk 50.5 um on
 M5-M6, clock-pin slew 44.5 ps at most, scan shift); on its top the
-trunk check read 188.5 um below M6 and the clock-slew check could not
-read the repeaters' parasitics.
+scan check shifted all 17 chains, the trunk check read 188.5 um below
+M6, the clock-slew check could not read the repeaters' parasitics, and
+flat timing read func SS setup -49.9 ps with hold met (+3.8 ps).
 
 Open from this run: the partition's IR miss and its record; a clean
 ``make signoff`` of the committed state, end to end, in one run.
