@@ -75,9 +75,11 @@ proc mark_clock_nets {block} {
 }
 
 # The trunk, gates and taps were FIRM while the tree was built; they may be
-# resized here, so they are legalized with the rest from now on.
+# resized here, so they are legalized with the rest from now on. Well taps
+# and macros are FIRM too and stay so: with taps freed, legalization slid
+# them along their rows and left 174 cells over 30 um from one.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -134,6 +136,48 @@ foreach net [clock_nets [$block findNet clock_hub]] {
     $buffer setPlacementStatus PLACED
     utl::info FLW 854 [format "%s: %d registers over %.0f um from the driver, on a copy of it among them" \
       [$net getName] [llength $far] $far_um]
+  }
+}
+# far tree buffers
+# One level above the leaves, the tree builder gave a BUFx24 fifteen leaf
+# buffers spread over 56 um, 54 ps of slew after routing. Buffers over 30 um
+# from their driver move to a copy of it at their centroid.
+set spread_um 30.0
+foreach net [clock_nets [$block findNet clock_hub]] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $spread_um]} {
+      lappend far $iterm
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if {[llength $far]} {
+    set name clock_spread_[$net getName]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_driver]
+    set far_net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 857 [format "%s: %d buffers over %.0f um from the driver, on a copy of it among them" \
+      [$net getName] [llength $far] $spread_um]
   }
 }
 # Long clock wires: a gate at the hub reaches the root buffer of its tree,

@@ -82,6 +82,26 @@ foreach line [split $slew_report \n] {
     }
   }
 }
+# An output under the limit here can still be over it at sign-off, with the
+# port's own load and the routed wire (scan_out[8] read 91.6 ps in run
+# t14-route): every output over 45 um from its driver is repeated too.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      set box [$term getBBox]
+      set distance [expr {abs($driver_x - ([$box xMin] + [$box xMax]) / 2) \
+        + abs($driver_y - ([$box yMin] + [$box yMax]) / 2)}]
+      if {$distance > [ord::microns_to_dbu 45.0]} {
+        lappend slow_ports [$term getName]
+      }
+    }
+  }
+}
 if {[llength $slow_ports]} {
   global_route -start_incremental
   foreach name [lsort -unique $slow_ports] {

@@ -21,6 +21,12 @@ STRAP_PERIOD_TRACKS = 42
 # M4 beside a wide shape wants 72 nm of spacing: the first and last pins
 # of the column lost their access point at 60 nm.
 EDGE_CLEARANCE_UM = 0.12
+# Sign-off's drop analysis joins a block's load to the centre of each of its
+# supply pin shapes. Given whole straps, each partition's load entered the
+# top's grid on one line down its middle, through up to 5.4 um of minimum
+# width M6, and read 8.5% there (run t14-route). In pieces of half the
+# top's M7 pitch, the load spreads over the width as the straps carry it.
+SUPPLY_PIECE_UM = 5.4
 
 
 def rect(x0, y0, x1, y1):
@@ -145,6 +151,17 @@ def stub(args):
     print(f"{args.out}: placeholder, {len(ports)} signal pins")
 
 
+def supply_pieces(line, box):
+    indent = line[:len(line) - len(line.lstrip())]
+    x0, y0, x1, y1 = box
+    pieces = []
+    while x0 < x1 - 1e-6:
+        end = min(x0 + SUPPLY_PIECE_UM, x1)
+        pieces.append(f"{indent}RECT {x0:.3f} {y0:.3f} {end:.3f} {y1:.3f} ;")
+        x0 = end
+    return pieces
+
+
 def reserve(args):
     lines = args.lef.read_text().splitlines()
     size = None
@@ -181,7 +198,10 @@ def reserve(args):
                 raise SystemExit(f"{args.lef}: no size, M4 signal pins or M6 supply pins")
             kept += obstructions(size[0], size[1], signal_pins, supply_pins)
         if not in_obs:
-            kept.append(line)
+            if words[:1] == ["RECT"] and pin_use in ("POWER", "GROUND") and layer == "M6":
+                kept += supply_pieces(line, supply_pins[-1])
+            else:
+                kept.append(line)
     args.out.write_text("\n".join(kept) + "\n")
     print(f"{args.out}: {len(signal_pins)} signal pin shapes, {len(supply_pins)} M6 supply shapes")
 
