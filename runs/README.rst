@@ -93,3 +93,15 @@ clocks and estimated wires.
      - 20,104 / 38,695
      - as above
      - `c1-clean <c1-clean.rst>`_
+   * - ir-probe
+     - a7633dd
+     - both
+     - supply grid rebuilt on routed copies, drop analysis only
+     - .
+     - .
+     - .
+     - .
+     - .
+     - as t14-route and c1-clean
+     - as above
+     - `ir-probe <ir-probe.rst>`_

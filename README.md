@@ -21,8 +21,11 @@ and `signoff run` has been made on each. The partition's database of
 record reads SIGNOFF PASS (run p14-signoff), but a clean rebuild from
 the committed flow misses its IR share (0.543% of 0.5%, run c1-clean).
 The top meets setup, hold, DRC and LVS in its own run and misses its
-IR share by far (run t14-route). `signoff/pending` lists every open
-item, a row each.
+IR share by far (run t14-route). A denser top mesh, the partition's
+supply pins given in pieces and denser partition M5 straps bring both
+within their shares in probes on those layouts (run ir-probe); the flow
+builds them from commit a7633dd, and no routed run has read them yet.
+`signoff/pending` lists every open item, a row each.
 
 ## Targets and measured results
 
@@ -39,7 +42,7 @@ item, a row each.
 | partition channel | at most 12 um | 8.856 um | own check |
 | max transition 80 ps data | met | partition met; top: `scan_out[8]` 91.6 ps | p14-signoff, t14-route |
 | clock slew 50 ps | met | partition 36.2 ps at most; top 54.5 ps at most (24 pins over) | own check |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.489% (0.543% rebuilt); top 8.54%, missed | p14-signoff, c1-clean, t14-route |
+| static IR drop | 0.5% partition, 1.5% top | partition 0.489% (0.543% rebuilt); top 8.54%, missed; probes of the new grids 0.49% and 0.85% | p14-signoff, c1-clean, t14-route, ir-probe |
 | DRC, LVS | clean | clean at both levels | p14-signoff, t14-route |
 | clock trunk on M5-M6 / M6-M7 | no segment below | partition 46.8 um, pass; top 688.2 um on M6-M7 and 139.5 um below, missed | own check |
 | scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check |
