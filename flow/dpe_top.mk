@@ -52,9 +52,6 @@ endif
 $(TOP_PARTITION_VIEWS)/dpe_path.lef:
 	$(MAKE) --no-print-directory path-final path-views
 
-$(TOP_VIEWS)/dpe_path_stub.lef: rtl/dpe_path.sv rtl/dpe_pkg.sv flow/dpe_top/partition_abstract.py
-	python3 flow/dpe_top/partition_abstract.py stub --rtl rtl --out $@
-
 top-views: $(TOP_VIEWS)/dpe_path.lef
 
 top-synth: top-views

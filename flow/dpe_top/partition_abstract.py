@@ -1,23 +1,12 @@
 #!/usr/bin/env python3
-"""Abstract of dpe_path for the top: a placeholder from the RTL, or the written view with its obstructions set."""
+"""Abstract of dpe_path for the top: the written view with the top's obstructions and supply pin pieces."""
 
 import argparse
-import json
 import pathlib
-import re
-import subprocess
-import tempfile
 
-SIZE_UM = 112.32
-M4_OFFSET_UM = 0.012
-M4_PITCH_UM = 0.048
 M6_OFFSET_UM = 0.012
 M6_PITCH_UM = 0.064
 M6_HALF_WIDTH_UM = 0.016
-PIN_LENGTH_UM = 0.192
-PIN_TRACK_STEP = 3
-PIN_TOP_MARGIN_UM = 2.0
-STRAP_PERIOD_TRACKS = 42
 # M4 beside a wide shape wants 72 nm of spacing: the first and last pins
 # of the column lost their access point at 60 nm.
 EDGE_CLEARANCE_UM = 0.12
@@ -31,30 +20,6 @@ SUPPLY_PIECE_UM = 5.4
 
 def rect(x0, y0, x1, y1):
     return f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;"
-
-
-def read_ports(rtl_dir):
-    text = (rtl_dir / "dpe_path.sv").read_text()
-    header = re.search(r"^module\s+dpe_path\b.*?\);", text, re.S | re.M)
-    if header is None:
-        raise SystemExit(f"no dpe_path module header in {rtl_dir / 'dpe_path.sv'}")
-    with tempfile.TemporaryDirectory() as scratch:
-        shell = pathlib.Path(scratch) / "dpe_path_ports.sv"
-        shell.write_text(header.group(0) + "\nendmodule\n")
-        ports_json = pathlib.Path(scratch) / "ports.json"
-        script = (f"read_slang {rtl_dir / 'dpe_pkg.sv'} {shell} --top dpe_path; "
-                  f"write_json {ports_json}")
-        subprocess.run(["yosys", "-q", "-p", script], check=True)
-        module = json.loads(ports_json.read_text())["modules"]["dpe_path"]
-    ports = []
-    for name, port in module["ports"].items():
-        width = len(port["bits"])
-        direction = port["direction"].upper()
-        if width == 1:
-            ports.append((name, direction))
-        else:
-            ports.extend((f"{name}[{bit}]", direction) for bit in range(width))
-    return ports
 
 
 def m6_track(index):
@@ -105,50 +70,6 @@ def obstructions(width, height, signal_pins, supply_pins):
                           width, m6_track(last) + M6_HALF_WIDTH_UM))
     lines.append("  END")
     return lines
-
-
-def stub(args):
-    ports = read_ports(args.rtl)
-    lines = [
-        "VERSION 5.8 ;",
-        'BUSBITCHARS "[]" ;',
-        'DIVIDERCHAR "/" ;',
-        "MACRO dpe_path",
-        "  CLASS BLOCK ;",
-        "  ORIGIN 0 0 ;",
-        "  FOREIGN dpe_path 0 0 ;",
-        f"  SIZE {SIZE_UM:.3f} BY {SIZE_UM:.3f} ;",
-        "  SYMMETRY X Y ;",
-    ]
-
-    # signal pins on every third M4 track of the east edge, from the north end down
-    signal_pins = []
-    top_track = int((SIZE_UM - PIN_TOP_MARGIN_UM - M4_OFFSET_UM) / M4_PITCH_UM)
-    for index, (name, direction) in enumerate(ports):
-        centre = M4_OFFSET_UM + (top_track - index * PIN_TRACK_STEP) * M4_PITCH_UM
-        box = (SIZE_UM - PIN_LENGTH_UM, centre - 0.012, SIZE_UM, centre + 0.012)
-        signal_pins.append(box)
-        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
-                  "      LAYER M4 ;", rect(*box), "    END", f"  END {name}"]
-
-    # minimum-width M6 supply straps, VDD and VSS on the partition's tracks
-    supply_pins = []
-    for net, use, phase in (("VDD", "POWER", 1), ("VSS", "GROUND", 2)):
-        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT",
-                  "      LAYER M6 ;"]
-        track = phase
-        while m6_track(track) + M6_HALF_WIDTH_UM <= SIZE_UM:
-            box = (0.0, m6_track(track) - M6_HALF_WIDTH_UM, SIZE_UM, m6_track(track) + M6_HALF_WIDTH_UM)
-            supply_pins.append(box)
-            lines.append(rect(*box))
-            track += STRAP_PERIOD_TRACKS
-        lines += ["    END", f"  END {net}"]
-
-    lines += obstructions(SIZE_UM, SIZE_UM, signal_pins, supply_pins)
-    lines += ["END dpe_path", "END LIBRARY"]
-    args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text("\n".join(lines) + "\n")
-    print(f"{args.out}: placeholder, {len(ports)} signal pins")
 
 
 def supply_pieces(line, box):
@@ -209,17 +130,11 @@ def reserve(args):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    from_rtl = commands.add_parser("stub")
-    from_rtl.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"))
-    from_rtl.add_argument("--out", type=pathlib.Path, required=True)
     from_view = commands.add_parser("reserve")
     from_view.add_argument("--lef", type=pathlib.Path, required=True)
     from_view.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
-    if args.command == "stub":
-        stub(args)
-    else:
-        reserve(args)
+    reserve(args)
 
 
 if __name__ == "__main__":
