@@ -141,11 +141,14 @@ foreach net [clock_nets [$block findNet clock_hub]] {
 # far tree buffers
 # One level above the leaves, the tree builder gave a BUFx24 fifteen leaf
 # buffers spread over 56 um, 54 ps of slew after routing. Buffers over 30 um
-# from their driver move to a copy of it at their centroid.
+# from their driver move to a copy of it at their centroid. Only the tree
+# builder's nets: the trunk and tap nets are long by design and get
+# repeaters below.
 set spread_um 30.0
 foreach net [clock_nets [$block findNet clock_hub]] {
   set driver [driver_of $net]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || ![string match clknet_* [$net getName]]} {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
