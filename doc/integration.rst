@@ -65,3 +65,12 @@ Power
 The static IR budget of 2% per rail is split 0.5% inside a partition
 and 1.5% at the top. The top expects its supply at its M9 straps, one
 feed point per rail every 40 um.
+
+Inside a partition, the M1 and M2 rails join M5 straps every 2.688 um,
+and those join the minimum-width M6 straps that are its supply pins. At
+the top, M7 straps every 10.8 um land on those pins, and an M8 and M9
+mesh of 1.8 um straps every 6 um for each rail carries the whole die.
+The partition's abstract gives each M6 supply strap in pieces of 5.4 um.
+The drop analysis joins a block's load to the centre of each pin shape,
+so with whole straps each partition's load would enter the top's grid
+down one line through its middle. Run ir-probe shows the effect.

@@ -75,9 +75,8 @@ proc mark_clock_nets {block} {
 }
 
 # The trunk, gates and taps were FIRM while the tree was built; they may be
-# resized here, so they are legalized with the rest from now on. Well taps
-# and macros are FIRM too and stay so: with taps freed, legalization slid
-# them along their rows and left 174 cells over 30 um from one.
+# resized here, so they are legalized with the rest from now on. The
+# macros are FIRM too and stay so.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED
