@@ -105,3 +105,15 @@ clocks and estimated wires.
      - as t14-route and c1-clean
      - as above
      - `ir-probe <ir-probe.rst>`_
+   * - t14-grid
+     - 5f13049
+     - dpe_top
+     - global route (new grid, spread tree)
+     - +0.5
+     - 0
+     - +10.0
+     - 0
+     - .
+     - see record
+     - 345.168 x 233.496
+     - `t14-grid <t14-grid.rst>`_

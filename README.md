@@ -25,6 +25,8 @@ IR share by far (run t14-route). A denser top mesh, the partition's
 supply pins given in pieces and denser partition M5 straps bring both
 within their shares in probes on those layouts (run ir-probe); the flow
 builds them from commit a7633dd, and no routed run has read them yet.
+Run t14-grid took the top with them to global route (setup +0.5 ps and
+hold +10.0 ps on the estimate, no overflow).
 `signoff/pending` lists every open item, a row each.
 
 ## Targets and measured results
