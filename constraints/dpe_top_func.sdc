@@ -26,6 +26,15 @@ source constraints/grade2.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# partition copies
+# A copy's timing view holds its check arcs without the grade derates, so a
+# check inside a copy read up to 15.0 ps better for hold and 30.8 ps better for
+# setup there than in the flat analysis of the same layout (run view-gap).
+# The copies' clock pins take that gap on top of the clock's uncertainty.
+set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == dpe_path" *] -filter "name == clk"]
+set_clock_uncertainty -setup 62 $partition_clocks
+set_clock_uncertainty -hold 24 $partition_clocks
+
 # tile stream
 set_input_delay {*}$core -max 400 [get_ports {tile_data[*] tile_valid}]
 set_input_delay {*}$core -min 0 [get_ports {tile_data[*] tile_valid}]
@@ -57,6 +66,12 @@ set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+# In operation scan_en is held at 0, so every scan flop takes D and no chain
+# input reaches a register's next state: the scan_shift check shows on both
+# levels' netlists that each scan_in reaches only SI pins (through buffers,
+# lockup latches and the partitions' scan_in pins) of flops whose SE follows
+# scan_en. The chain inputs keep their hold check.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # resets
 # rst_n and presetn are asynchronous and reach only the asynchronous resets

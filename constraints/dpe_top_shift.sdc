@@ -26,6 +26,15 @@ source constraints/grade2.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# partition copies
+# A copy's timing view holds its check arcs without the grade derates, so a
+# check inside a copy read up to 15.0 ps better for hold and 30.8 ps better for
+# setup there than in the flat analysis of the same layout (run view-gap).
+# The copies' clock pins take that gap on top of the clock's uncertainty.
+set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == dpe_path" *] -filter "name == clk"]
+set_clock_uncertainty -setup 62 $partition_clocks
+set_clock_uncertainty -hold 24 $partition_clocks
+
 # scan chains
 # Chains 0 to 15 shift on clk and chain 16 on pclk.
 set core_chains_in [get_ports {scan_in[*]} -filter "name != scan_in\[16\]"]

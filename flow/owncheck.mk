@@ -47,7 +47,7 @@ check-scan_shift:
 check-flat_timing:
 	@test "$(LEVEL)" = dpe_top || { echo "FLAT_TIMING FAIL: it runs with LEVEL=dpe_top, not $(LEVEL)"; exit 1; }
 	python3 scripts/checks/flat_timing.py --netlist $(NETLIST) --block-netlist $(PARTITION_NETLIST) \
-	  --spef $(SPEF) --block-spef $(PARTITION_SPEF) --threads $(OWNCHECK_THREADS)
+	  --spef $(SPEF) --block-spef $(PARTITION_SPEF) --odb $(ODB) $(OWNCHECK_VIEWS) --threads $(OWNCHECK_THREADS)
 
 # Every check at both levels, each run to its end, then one verdict.
 check-own:

@@ -153,6 +153,8 @@ def scan_shift(cases, top_netlist):
 def test_scan_chains_through_partitions_pass(cases):
     code, verdict, output = scan_shift(cases, cases / "owncheck_scan_top.v")
     assert (code, verdict) == (0, "PASS"), output
+    assert "owncheck_top: the 5 chain inputs reach" in output
+    assert output.count("the proof for the functional mode holds") == 2, output
     assert "lengths 5 5 4 6 2" in output
 
 
@@ -162,6 +164,23 @@ def test_inverter_on_a_chain_fails(cases):
     code, verdict, output = scan_shift(cases, inverted)
     assert (code, verdict) == (1, "FAIL"), output
     assert "chain 0: arrives upright, inverted expected" in output
+
+
+def test_chain_input_on_a_data_pin_fails_the_proof(cases):
+    leaked = bad_copy(cases / "owncheck_scan_top.v", "leaked_top.v", r"\.D\(back\),", ".D(scan_in[0]),")
+    code, verdict, output = scan_shift(cases, leaked)
+    assert (code, verdict) == (1, "FAIL"), output
+    assert "owncheck_top scan_in[0] reaches t_0/D (SDFHx1_ASAP7_75t_R), which is no scan input" in output
+    assert "the proof for the functional mode fails" in output
+
+
+def test_scan_enable_from_another_net_fails_the_proof(cases):
+    rewired = bad_copy(cases / "owncheck_scan_top.v", "rewired_top.v",
+                       r"(SDFHx1_ASAP7_75t_R t_1 \(\.CLK\(clk\),\s*\.D\(t0\),\s*\.QN\(t1\),\s*)\.SE\(scan_en\)",
+                       r"\1.SE(test_mode)")
+    code, verdict, output = scan_shift(cases, rewired)
+    assert (code, verdict) == (1, "FAIL"), output
+    assert "owncheck_top t_1/SE does not follow scan_en" in output
 
 
 def test_open_lockup_latch_drops_the_chain(cases):
@@ -191,3 +210,11 @@ def test_short_period_fails_flat_setup(cases):
     code, verdict, output = flat_timing(cases, fast)
     assert (code, verdict) == (1, "FAIL"), output
     assert re.search(r"func SS: setup -\d", output), output
+
+
+def test_mean_arrival_budgets_without_the_views_fail(cases):
+    budgets = bad_copy(cases / "owncheck_flat.sdc", "mean_arrival.sdc", r"set_input_delay -clock clk 300",
+                       "source /opt/signoff/sdc.tcl\nset_input_delay {*}[at_mean_arrival clk] 300")
+    code, verdict, output = flat_timing(cases, budgets)
+    assert (code, verdict) == (1, "FAIL"), output
+    assert "need the partition's timing view at SS: give --block-lib SS=FILE" in output

@@ -1,15 +1,59 @@
 #!/usr/bin/env python3
-"""Flat setup and hold of the top with its partition netlists and parasitics in sta, one corner a session."""
+"""Flat setup and hold of the top with its partition netlists and parasitics in sta, one corner a session.
+
+Port budgets stand against the register that the top's own analysis takes as
+its mean clock arrival (at_mean_arrival), where each partition copy is a block
+of its timing view. Flat, the partitions' registers would join that mean and
+move every port budget, so a first session with the views finds the top's
+reference registers and the flat session takes the same ones.
+"""
 
 import argparse
 import concurrent.futures
 import pathlib
+import re
 import sys
 
 import kit
 import verilog_netlist
 
 SESSION_SECONDS = 3600
+
+# The top's layout in openroad with each partition copy as its timing view, as
+# the top's sign-off reads it (the helpers then leave the blocks' and macros'
+# clock pins out of the mean): which register each at_mean_arrival takes.
+REFERENCE_SESSION = """\
+foreach library [list {libraries}] {{
+  read_liberty $library
+}}
+read_liberty {{{block_lib}}}
+read_db {{{odb}}}
+read_spef {{{spef}}}
+set ::clock_tree_built 1
+read_sdc {{{sdc}}}
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {{
+  regexp {{^([^,]+),(.*)$}} $key -> clock label
+  puts "REFERENCE $clock $label"
+}}
+puts "SESSION DONE"
+"""
+
+# Put after each line that sources signoff's SDC helpers, so that the
+# constraints' at_mean_arrival returns the top's reference register.
+REFERENCE_OVERRIDE = """\
+proc at_mean_arrival {clock} {
+  if {![info exists ::flat_reference($clock)]} {
+    error "flat_timing: the top's analysis chose no reference register for $clock"
+  }
+  set pins [get_pins -quiet $::flat_reference($clock)]
+  if {[llength $pins] != 1} {
+    error "flat_timing: the reference register pin $::flat_reference($clock) of $clock is not one pin here"
+  }
+  return [list -clock $clock -reference_pin $pins]
+}
+"""
+HELPERS = re.compile(r"^\s*source\s+\S*signoff/sdc\.tcl\s*$", re.M)
 
 SESSION = """\
 foreach library [list {libraries}] {{
@@ -18,6 +62,7 @@ foreach library [list {libraries}] {{
 read_verilog {{{block_netlist}}}
 read_verilog {{{netlist}}}
 link_design {top}
+{references}
 
 set partitions [get_cells -filter "ref_name == {block}" *]
 puts "PARTITIONS [llength $partitions]"
@@ -42,14 +87,59 @@ puts "SESSION DONE"
 """
 
 
-def session(args, work, corner, mode, sdc, block):
+def references(args, work, corner, mode, sdc, block_libs):
+    """The flat session's constraints and the Tcl that names the top's reference registers."""
+    text = pathlib.Path(kit.need_file(sdc, f"{mode} constraints")).read_text()
+    if "at_mean_arrival" not in text:
+        return sdc, "", {}
+    if corner not in block_libs:
+        raise kit.CheckError(f"{sdc} takes its port budgets at_mean_arrival, and the top's reference registers "
+                             f"need the partition's timing view at {corner}: give --block-lib {corner}=FILE")
+    if not args.odb:
+        raise kit.CheckError(f"{sdc} takes its port budgets at_mean_arrival, and the top's reference registers "
+                             f"need the top's layout: give --odb")
+    if not HELPERS.search(text):
+        raise kit.CheckError(f"{sdc} calls at_mean_arrival without sourcing signoff/sdc.tcl on a line of its own")
+    script = work / f"{mode}_{corner}_reference.tcl"
+    script.write_text(REFERENCE_SESSION.format(
+        libraries=kit.tcl_list(kit.corner_libraries(corner)),
+        block_lib=kit.need_file(block_libs[corner], f"partition view at {corner}"),
+        odb=kit.need_file(args.odb, "top layout"),
+        spef=kit.need_file(args.spef, "top SPEF"), sdc=kit.need_file(sdc, f"{mode} constraints")))
+    log = work / f"{mode}_{corner}_reference.log"
+    lines = kit.run_tool(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads)], str(script),
+                         str(log), SESSION_SECONDS)
+    chosen = {}
+    done = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["REFERENCE"]:
+            if len(words) != 3:
+                raise kit.CheckError(f"unparsed line in {log}: {line}")
+            chosen[words[1]] = words[2]
+        elif words == ["SESSION", "DONE"]:
+            done = True
+    if not done:
+        raise kit.CheckError(f"{log} did not reach its end")
+    if not chosen:
+        raise kit.CheckError(f"{log} names no reference register, though {sdc} calls at_mean_arrival")
+    copy = work / f"{mode}_{corner}.sdc"
+    copy.write_text(f"# {sdc} with at_mean_arrival held to the top's reference registers; "
+                    f"written by flat_timing.py\n" + HELPERS.sub(lambda match: match.group(0) + "\n"
+                                                                 + REFERENCE_OVERRIDE.rstrip("\n"), text))
+    tcl = "\n".join(f"set ::flat_reference({clock}) {{{pin}}}" for clock, pin in sorted(chosen.items()))
+    return str(copy), tcl, chosen
+
+
+def session(args, work, corner, mode, sdc, block, block_libs):
+    sdc, reference_tcl, chosen = references(args, work, corner, mode, sdc, block_libs)
     script = work / f"{mode}_{corner}.tcl"
     script.write_text(SESSION.format(
         libraries=kit.tcl_list(kit.corner_libraries(corner)),
         block_netlist=kit.need_file(args.block_netlist, "partition netlist"),
         netlist=kit.need_file(args.netlist, "top netlist"), top=args.top, block=block,
         spef=kit.need_file(args.spef, "top SPEF"), block_spef=kit.need_file(args.block_spef, "partition SPEF"),
-        sdc=kit.need_file(sdc, f"{mode} constraints"), annotation=kit.ANNOTATION_TCL))
+        sdc=kit.need_file(sdc, f"{mode} constraints"), annotation=kit.ANNOTATION_TCL, references=reference_tcl))
     log = work / f"{mode}_{corner}.log"
     lines = kit.run_tool(["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads)], str(script),
                          str(log), SESSION_SECONDS)
@@ -94,6 +184,7 @@ def session(args, work, corner, mode, sdc, block):
         "hold": found[("WORST", "min")] * scale,
         "hold_tns": found[("TNS", "min")] * scale,
         "log": log,
+        "references": chosen,
     }
 
 
@@ -106,12 +197,16 @@ def main():
     parser.add_argument("--block-spef", required=True, help="the partition's parasitics, read for every copy")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="the top's constraints of a mode; default constraints/TOP_func.sdc and _shift.sdc")
+    parser.add_argument("--odb", help="the top's final layout, to find its reference registers")
+    parser.add_argument("--block-lib", action="append", default=[], metavar="CORNER=FILE",
+                        help="the partition's timing view at a corner, to find the top's reference registers")
     parser.add_argument("--work", default=str(kit.ROOT / "build" / "owncheck"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
     try:
+        block_libs = kit.pairs(args.block_lib, "--block-lib")
         modes = kit.pairs(args.sdc, "--sdc") if args.sdc else {
             mode: str(kit.ROOT / "constraints" / f"{args.top}_{mode}.sdc") for mode in ("func", "shift")}
         block_modules = verilog_netlist.read(kit.need_file(args.block_netlist, "partition netlist"))
@@ -126,13 +221,17 @@ def main():
               f"{args.block_spef}")
         runs = [(corner, mode) for mode in modes for corner in kit.CORNERS]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {run: pool.submit(session, args, work, run[0], run[1], modes[run[1]], block) for run in runs}
+            futures = {run: pool.submit(session, args, work, run[0], run[1], modes[run[1]], block,
+                                              block_libs) for run in runs}
             results = {run: future.result() for run, future in futures.items()}
     except (kit.CheckError, verilog_netlist.NetlistError, OSError, ValueError) as error:
         print(f"FLAT_TIMING FAIL {args.top}: {error}")
         sys.exit(1)
 
     faults = []
+    for (corner, mode), result in results.items():
+        for clock, pin in sorted(result["references"].items()):
+            print(f"{mode} {corner}: port budgets of {clock} against {pin}, the top's reference register")
     print(f"{'mode':<6} {'corner':<6} {'setup ps':>9} {'TNS ps':>10} {'hold ps':>9} {'TNS ps':>10}  unannotated")
     for (corner, mode), result in results.items():
         print(f"{mode:<6} {corner:<6} {result['setup']:>9.1f} {result['setup_tns']:>10.1f} "

@@ -1,5 +1,14 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of every chain of one level's final netlist in Icarus, with the kit's cell models."""
+"""Scan shift simulation of every chain of one level's final netlist in Icarus, with the kit's cell models.
+
+Before the simulation it shows on the netlist what lets the functional
+constraints give the chain inputs no setup check: each scan_in reaches, through
+buffers and inverters, only SI pins of scan flops, lockup latches whose output
+does the same, and partitions' scan_in pins; and the SE pin of every scan flop,
+and the scan_en pin of every partition copy, follows the scan_en port through
+buffers and an even number of inverters. With scan_en held at 0, every scan
+flop then takes D, whatever the chain inputs carry.
+"""
 
 import argparse
 import pathlib
@@ -126,6 +135,8 @@ class Netlist:
                     alias[find(target)] = find(source)
         self.find = find
         self.loads = {}
+        self.other_loads = {}
+        self.drivers = {}
         self.pins = {}
         self.cells = {}
         for cell, name, connections in module.instances:
@@ -146,11 +157,17 @@ class Netlist:
                     pin_bits = [pin]
                     is_output = pin in outputs[model_name(cell)]
                 else:
+                    # a cell without a model (the SRAM macro): every pin counts as a load
+                    for index, bit in enumerate(bits):
+                        self.other_loads.setdefault(find(bit), []).append((name, f"{pin}[{index}]" if len(bits) > 1
+                                                                           else pin))
                     continue
                 for pin_bit, bit in zip(pin_bits, bits):
                     pins[pin_bit] = find(bit)
                     if not is_output:
                         self.loads.setdefault(find(bit), []).append((name, pin_bit))
+                    else:
+                        self.drivers[find(bit)] = (name, pin_bit)
             self.pins[name] = pins
         self.output_ports = {find(bit): bit for bit in module.port_bits("output")
                              if re.match(r"^scan_out(\[\d+\])?$", bit)}
@@ -211,6 +228,100 @@ class Netlist:
                 net = self.pins[name].get(pin.replace("scan_in", "scan_out"))
             if net is None:
                 return flops, crossings, inverters, None, f"{name} has its output open"
+
+
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+
+
+def input_reach(netlist, net, found, faults, label, start, depth=0):
+    """Every load of a chain input through buffers, inverters and lockup latches; other loads are faults."""
+    if depth > 64:
+        faults.append(f"{label} {start}: over 64 buffers deep")
+        return
+    for name, pin in netlist.loads.get(net, []) + netlist.other_loads.get(net, []):
+        cell = netlist.cells[name]
+        if BUFFER.match(cell) and pin == "A":
+            input_reach(netlist, netlist.pins[name]["Y"], found, faults, label, start, depth + 1)
+        elif cell.startswith("SDF") and pin == "SI":
+            found["SI pins"] += 1
+        elif re.match(r"^(DLL|DHL)", cell) and pin == "D":
+            found["lockup latches"] += 1
+            input_reach(netlist, netlist.pins[name].get("Q"), found, faults, label, start, depth + 1)
+        elif cell in netlist.blocks and re.match(r"^scan_in(\[\d+\])?$", pin):
+            found["partition scan inputs"] += 1
+        else:
+            faults.append(f"{label} {start} reaches {name}/{pin} ({cell}), which is no scan input")
+    if net in netlist.output_ports:
+        faults.append(f"{label} {start} reaches the port {netlist.output_ports[net]} without a flop")
+
+
+def follows(netlist, net, port_net, memo):
+    """None where a net follows the enable port upright through buffers and inverters, else the cause.
+
+    memo keeps, for each net met, (cause, inversions from it to the port)."""
+    steps = []
+    cause = None
+    parity = 0
+    while True:
+        if net == port_net:
+            break
+        if net in memo:
+            cause, parity = memo[net]
+            break
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            cause = f"net {net} has no driver but the enable"
+            break
+        name, pin = driver
+        cell = netlist.cells[name]
+        if not BUFFER.match(cell):
+            cause = f"it comes from {name}/{pin} ({cell})"
+            break
+        if len(steps) > 256:
+            cause = "over 256 buffers deep"
+            break
+        steps.append((net, 1 if INVERTER.match(cell) else 0))
+        net = netlist.pins[name].get("A")
+    for net_met, inverting in reversed(steps):
+        parity = (parity + inverting) % 2
+        memo[net_met] = (cause, parity)
+    if cause is None and parity:
+        return "it follows the enable inverted"
+    return cause
+
+
+def enable_proof(label, netlist, scan_enable, faults):
+    """The chain inputs reach only scan inputs, and every scan enable follows the enable port."""
+    module = netlist.module
+    inputs = [bit for bit in module.port_bits("input") if re.match(r"^scan_in(\[\d+\])?$", bit)]
+    if not inputs:
+        raise kit.CheckError(f"{module.name} has no scan_in port")
+    if scan_enable not in module.directions:
+        raise kit.CheckError(f"{module.name} has no port {scan_enable}")
+    found = {"SI pins": 0, "lockup latches": 0, "partition scan inputs": 0}
+    before = len(faults)
+    for bit in inputs:
+        input_reach(netlist, netlist.find(bit), found, faults, label, bit)
+    port_net = netlist.find(scan_enable)
+    memo = {}
+    enables = 0
+    for name, cell in netlist.cells.items():
+        if cell.startswith("SDF"):
+            pin = "SE"
+        elif cell in netlist.blocks:
+            pin = scan_enable
+        else:
+            continue
+        enables += 1
+        net = netlist.pins.get(name, {}).get(pin)
+        cause = f"its {pin} is open" if net is None else follows(netlist, net, port_net, memo)
+        if cause:
+            faults.append(f"{label} {name}/{pin} does not follow {scan_enable}: {cause}")
+    reached = ", ".join(f"{count} {kind}" for kind, count in found.items())
+    verdict = "holds" if len(faults) == before else "fails"
+    print(f"{label}: the {len(inputs)} chain inputs reach {reached}; {enables} scan enables checked against "
+          f"{scan_enable}; the proof for the functional mode {verdict}")
 
 
 def port_bit(module, base, index):
@@ -405,6 +516,7 @@ def main():
             block_netlist = Netlist(block_module, outputs, {})
             block_list = read_chains(args.block_chains)
             expected_block = verify_chains(block_module.name, block_netlist, block_list, {}, faults)
+            enable_proof(block_module.name, block_netlist, args.scan_enable, faults)
             block_chains = {chain: (length, inverters) for chain, (length, inverters, _) in expected_block.items()}
 
         modules = verilog_netlist.read(netlist_path)
@@ -418,6 +530,7 @@ def main():
             raise kit.CheckError(f"{level} instantiates {sorted(unknown)}, which no netlist or model defines")
         chains = read_chains(args.chains)
         expected = verify_chains(level, level_netlist, chains, block_chains, faults)
+        enable_proof(level, level_netlist, args.scan_enable, faults)
         print(f"scan_shift {level}: {netlist_path}, {len(chains)} chains, simulated in Icarus with the kit's models")
         cycles, results = simulate(args, work, level_module, netlists, chains, expected, cell_models)
     except (kit.CheckError, verilog_netlist.NetlistError, OSError, ValueError) as error:
