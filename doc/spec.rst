@@ -508,10 +508,11 @@ last change to ``rtl/``. The first full pass of both levels through
 routing and sign-off (runs p14-signoff and t14-route) called for no
 change to it: each level meets setup and hold in its own sign-off run,
 and the top's tightest path, the ``u_front.u_input`` flow control,
-closed by sizing at global route. Two open items may still call for
-one: flat timing across the levels misses setup by 66.3 ps on a path
-not yet traced, and the gate-level runs from the all-ones start state
-trip the store's access assertion before reset. Any later change to
+closed by sizing at global route. The flat-timing miss of run
+t14-route (66.3 ps of setup) was traced to the port budgets' reference
+and the views' derates (see Partition port budgets), not to the RTL.
+One open item may still call for a change: the gate-level runs from the
+all-ones start state trip the store's access assertion before reset. Any later change to
 ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit. Figures at the freeze:
 
@@ -579,6 +580,35 @@ top: pin to the capturing flop, with setup             600
 So the partition's input and output delays are 600 ps (maximum) and 0
 (minimum), with a BUFx2 driver and a 6 fF load. The scan ports get
 5 ns in the ``shift`` mode.
+
+The top reads each partition copy through its timing views, whose check
+arcs (setup and hold at a partition input) are written without the
+grade derates. On the routed layout of run t14-route the views read
+such a check 9.2 to 15.0 ps better for hold (96 inputs within 30 ps of
+their limit) and 30.8 ps better for setup (the scan inputs) than the
+flat analysis of both netlists and parasitics (run view-gap). The top's
+constraints therefore give the copies' clock pins 62 ps of setup and
+24 ps of hold uncertainty in place of the clock's 30 and 8. Flat, those
+pins are hierarchical and the uncertainty does not apply; the flat
+analysis carries the derates itself.
+
+In the ``func`` mode ``scan_en`` is held at 0, so every scan flop takes
+its D input and the chain inputs reach no register's next state. The
+top's ``func`` constraints keep the chain inputs' half-period budget and
+hold check but give them no setup check. ``make check-scan_shift``
+shows the structure that this rests on, on both levels' final netlists:
+each ``scan_in`` reaches, through buffers and inverters, only SI pins,
+lockup latches whose output does the same, and partition scan inputs,
+and every scan flop's SE and every copy's ``scan_en`` follows the
+``scan_en`` port through buffers and an even number of inverters.
+
+Port budgets count from the register nearest the mean clock arrival at
+the top's own registers, the partitions and macros being blocks there.
+The flat analysis (``make check-flat_timing``) first reads the top with
+the views to find that register for each clock, mode and corner, and
+then holds the flat session's budgets to it; flat, the partitions'
+registers would join the mean and move every budget (46 ps on run
+t14-route).
 
 The top routes its crossing wires on the open M6 tracks over the
 partitions, next to partition wires that the partition's own extraction

@@ -117,3 +117,15 @@ clocks and estimated wires.
      - see record
      - 345.168 x 233.496
      - `t14-grid <t14-grid.rst>`_
+   * - view-gap
+     - a58a790
+     - dpe_top
+     - flat against view timing on the routed layout of t14-route
+     - +6.3 (flat, new constraints)
+     - 0
+     - -2.6 (flat, layout not repaired)
+     - .
+     - .
+     - as t14-route
+     - as above
+     - `view-gap <view-gap.rst>`_
