@@ -2,8 +2,8 @@ Lempa-DPE specification
 =======================
 
 Lempa-DPE estimates depth from a sensor with 2x2 on-chip lenses. Every
-position of a stored frame carries four 10-bit sub-aperture samples. We
-match the left pair of samples against the right pair and the top pair
+position of a stored frame carries four 10-bit sub-aperture samples. The
+engine matches the left pair of samples against the right pair and the top pair
 against the bottom pair at 14 candidate disparities in half-position
 steps, fuse the two costs per candidate, aggregate the fused cost along
 four semi-global paths, and send one 16-bit disparity and confidence
@@ -62,7 +62,7 @@ Samples and pair sums
 ~~~~~~~~~~~~~~~~~~~~~
 
 A position's samples are ``TL``, ``TR``, ``BL`` and ``BR`` (10 bits
-each). We form the pair sums (11 bits) and the intensity (12 bits)::
+each). The pair sums (11 bits) and the intensity (12 bits) are::
 
   Lft = TL + BL        Rgt = TR + BR
   Top = TL + TR        Bot = BL + BR
@@ -75,7 +75,7 @@ There are ``CANDIDATES`` = 14 candidates, index ``i`` = 0 to 13, at the
 disparity ``d = i - 7`` half positions (-3.5 to +3.0 positions). In
 general ``d = i - CANDIDATES / 2``; the sizing section explains the
 choice of 14. For a
-candidate we write ``k = floor(d / 2)``. An even ``d`` picks the sample
+candidate, ``k = floor(d / 2)``. An even ``d`` picks the sample
 ``k`` positions away. An odd ``d`` picks the mean of the samples at
 ``k`` and ``k + 1``, truncated, so ``d = -7`` is the mean of -4 and -3.
 

@@ -6,7 +6,7 @@ the top's 1.5% share. The worst nodes were the centres of the four
 partitions, and the top's own cells reached 2.46%. The rebuilt partition
 of run c1-clean read 0.54% on VSS against its 0.5% share.
 
-We looked at how the analysis builds its network. A hardened block's whole
+The analysis builds its network as follows. A hardened block's whole
 load goes to one node, joined to the centre of each of its supply pin
 shapes. The partition's pins are its minimum-width M6 straps (32 nm,
 about 12 ohm/um), whole across the block, so each partition's load
