@@ -5,8 +5,8 @@ Lempa-DPE estimates depth from a sensor with 2x2 on-chip lenses. Every
 position of a stored frame carries four 10-bit sub-aperture samples. The
 engine matches the left pair of samples against the right pair and the top pair
 against the bottom pair at 14 candidate disparities in half-position
-steps, fuse the two costs per candidate, aggregate the fused cost along
-four semi-global paths, and send one 16-bit disparity and confidence
+steps, fuses the two costs per candidate, aggregates the fused cost along
+four semi-global paths, and sends one 16-bit disparity and confidence
 word per position. The engine runs at 1.0 GHz and accepts one position
 every clock cycle.
 
