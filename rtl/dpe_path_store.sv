@@ -135,9 +135,17 @@ module dpe_path_store
 
   // access checks
   // With the tiles in stream order the writing position is seven advances
-  // behind the reading one, so its tile is the read tile plus one.
+  // behind the reading one, so its tile is the read tile plus one. The
+  // checks start after the first cycle in reset: before it, the registers
+  // hold their power-up state, and the partition's reset arrives through
+  // its port register one cycle after the top's.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!(bank0_read && bank0_write) && !(bank1_read && bank1_write))
         else $error("previous-row store: read and write in one bank");
       if (read_enable && write_enable) begin
