@@ -511,8 +511,12 @@ and the top's tightest path, the ``u_front.u_input`` flow control,
 closed by sizing at global route. The flat-timing miss of run
 t14-route (66.3 ps of setup) was traced to the port budgets' reference
 and the views' derates (see Partition port budgets), not to the RTL.
-One open item may still call for a change: the gate-level runs from the
-all-ones start state trip the store's access assertion before reset. Any later change to
+The gate-level runs of run t14-route from the all-ones start state
+tripped the store's access assertion at the first clock edge, before the
+partition's reset (one port register behind the top's) had acted; commit
+4fc312b, the one change to ``rtl/`` since the freeze, arms the store's
+access checks after the first cycle in reset. The flag that does so
+loads nothing but the assertions, which synthesis ignores. Any later change to
 ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit. Figures at the freeze:
 

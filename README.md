@@ -52,14 +52,16 @@ hold +10.0 ps on the estimate, no overflow).
 
 ## RTL freeze
 
-The RTL is frozen at commit 26abc3c, its last change; a later change to
-`rtl/` needs a reason from a report, a review or a failing test, named
-in its commit. At the freeze a partition has 14,989 synthesized and
+The RTL is frozen at commit 26abc3c; a later change to `rtl/` needs a
+reason from a report, a review or a failing test, named in its commit.
+One has been made since: commit 4fc312b arms the store's access
+assertions after the first cycle in reset, for the gate-level runs from
+the all-ones start state that failed in run t14-route. At the freeze a partition has 14,989 synthesized and
 20,262 placed cells (2,861.7 um² of standard cells, six macros of
 4,213.4 um², 114.048 x 112.32 um), and the top 25,858 synthesized and
 38,831 placed cells (5,741.1 um², 14 macros and four partitions,
 345.168 x 233.496 um). The specification's RTL freeze section has the
-table and the open items that may still call for a change.
+table.
 
 ## Using it
 
