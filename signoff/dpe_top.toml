@@ -122,3 +122,10 @@ from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.reset_out_n"]
 modes = ["func"]
 reason = "the APB reset, asynchronous; it reaches only the APB reset synchronizer"
+
+# chain inputs in operation
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func, so every scan flop takes D and no chain input reaches a register's next state; the func constraints give these inputs no setup check, and the scan_shift check shows on both netlists that each scan_in reaches only SI pins, lockup latches and partition scan inputs, with every SE following scan_en"
