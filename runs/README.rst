@@ -129,3 +129,15 @@ clocks and estimated wires.
      - as t14-route
      - as above
      - `view-gap <view-gap.rst>`_
+   * - t14-gridroute
+     - 435c579 (flow); sign-off at 2aedfb4
+     - dpe_top
+     - routed, GDS, signoff run (FAIL: see record)
+     - +0.7
+     - 0
+     - -6.2
+     - 0
+     - 0
+     - see record
+     - 345.168 x 233.496
+     - `t14-gridroute <t14-gridroute.rst>`_
