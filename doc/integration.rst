@@ -73,4 +73,6 @@ mesh of 1.8 um straps every 6 um for each rail carries the whole die.
 The partition's abstract gives each M6 supply strap in pieces of 5.4 um.
 The drop analysis joins a block's load to the centre of each pin shape,
 so with whole straps each partition's load would enter the top's grid
-down one line through its middle. Run ir-probe shows the effect.
+down one line through its middle. Run ir-probe shows the effect. On
+the layouts of run c2-clean the drop reads 0.452% inside a partition
+and 1.145% at the top, 1.60% stacked.

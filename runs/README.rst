@@ -141,3 +141,15 @@ clocks and estimated wires.
      - see record
      - 345.168 x 233.496
      - `t14-gridroute <t14-gridroute.rst>`_
+   * - c2-clean
+     - 4fc312b (build); sign-off configuration d0930a1
+     - both
+     - clean make signoff; SIGNOFF PASS at both levels
+     - +119.8 / +22.9
+     - 0
+     - +8.15 / +4.6
+     - 0
+     - 0
+     - 20,007 / 38,834
+     - 114.048 x 112.32 / 345.168 x 233.496
+     - `c2-clean <c2-clean.rst>`_

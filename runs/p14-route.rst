@@ -5,7 +5,8 @@ The partition at 14 candidates was placed in 114.048 x 112.32 um,
 given a clock tree with its trunk on M5 and M6 from the clock pin to
 the five clock gates, routed, filled and streamed, and the whole
 ``signoff`` run was made on that database (``build/dpe_path/signoff``).
-The picture is ``dpe_path_final.png``.
+``dpe_path_final.png`` showed this run's layout until run c2-clean
+replaced it.
 
 A first routed database (a93f0d6) failed ``electrical`` with 12 data
 pins over 80 ps (worst 83.7 ps): the first slew repair's repeaters were

@@ -68,8 +68,9 @@ cores, most of it DRC) read
     open: gatesim, placement, electrical, record
 
 ``ir`` was not yet on the pending list when the run started; it is now.
-The check lines are in ``excerpts/t14-signoff.txt``; the picture is
-``dpe_top_final.png``.
+The check lines are in ``excerpts/t14-signoff.txt``;
+``dpe_top_final.png`` showed this run's layout until run c2-clean
+replaced it.
 
 =================================  ==========================================
 figure                             value

@@ -12,43 +12,44 @@ identical hardened path partitions (`dpe_path`, six macros each).
 
 ![dpe_top routed](runs/dpe_top_final.png)
 
-The routed top (run t14-route): the four partitions with their routed
+The routed top (run c2-clean): the four partitions with their routed
 layouts, the spine with a line-buffer bank at each end, the channel
 between the west partitions.
 
-**The design is not signed off.** Both levels are routed and streamed,
-and `signoff run` has been made on each. The partition's database of
-record reads SIGNOFF PASS (run p14-signoff), but a clean rebuild from
-the committed flow misses its IR share (0.543% of 0.5%, run c1-clean).
-The top meets setup, hold, DRC and LVS in its own run and misses its
-IR share by far (run t14-route). A denser top mesh, the partition's
-supply pins given in pieces and denser partition M5 straps bring both
-within their shares in probes on those layouts (run ir-probe); the flow
-builds them from commit a7633dd, and no routed run has read them yet.
-Run t14-grid took the top with them to global route (setup +0.5 ps and
-hold +10.0 ps on the estimate, no overflow).
-`signoff/pending` lists every open item, a row each.
+**Both levels read SIGNOFF PASS** (run c2-clean): one clean
+`make signoff` of commit 4fc312b built both levels from RTL to GDS and
+signed them off; the first verdicts failed on configuration alone
+(pending rows that no longer failed, an unlisted crossing for the chain
+inputs, the empty record), and `signoff run --record` on the same build
+with the configuration of commit d0930a1 passed at both levels. Two of
+the project's own checks miss at the top and stand in
+`signoff/pending`: the outline aspect (1.48:1 against about 1.3:1) and
+the clock trunk, which has 219.8 um in 75 segments below M6.
 
 ## Targets and measured results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +108.8 ps, hold +5.97 ps (FF); top setup +6.3 ps, hold +3.4 ps; flat across the levels setup -66.3 ps, hold -2.6 ps | p14-signoff, t14-route |
+| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +119.8 ps, hold +8.15 ps (FF); top setup +22.9 ps, hold +4.6 ps; flat across the levels setup +22.9 ps, hold +4.6 ps | c2-clean |
 | throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
-| placed cells, all levels | about 96,000 | 119,879 (4 x 20,262 + 38,831); 81,692 logic cells | p14-signoff, t14-route |
+| placed cells, all levels | about 96,000 | 118,862 (4 x 20,007 + 38,834) | c2-clean |
 | macros | 38 | 38 | RTL |
-| partition utilization | 53% | 55.7% final | own check, p14-signoff |
-| top utilization (own cells and macros over die less partitions) | 52% | 53.8% final | own check, t14-route |
-| top aspect | about 1.3:1 | 1.48:1, missed | t14-route |
-| SLVT share | at most 35% a level | 16.7% partition, 5.1% top | own check |
-| partition channel | at most 12 um | 8.856 um | own check |
-| max transition 80 ps data | met | partition met; top: `scan_out[8]` 91.6 ps | p14-signoff, t14-route |
-| clock slew 50 ps | met | partition 36.2 ps at most; top 54.5 ps at most (24 pins over) | own check |
-| static IR drop | 0.5% partition, 1.5% top | partition 0.489% (0.543% rebuilt); top 8.54%, missed; probes of the new grids 0.49% and 0.85% | p14-signoff, c1-clean, t14-route, ir-probe |
-| DRC, LVS | clean | clean at both levels | p14-signoff, t14-route |
-| clock trunk on M5-M6 / M6-M7 | no segment below | partition 46.8 um, pass; top 688.2 um on M6-M7 and 139.5 um below, missed | own check |
-| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check |
-| coverage, mutants | 90%; 26/30 and 14/20 | 100% lines and branches; 30/30 and 17/20 at the top | t14-route |
+| partition utilization | 53% | 55.5% final | own check, c2-clean |
+| top utilization (own cells and macros over die less partitions) | 52% | 53.8% final | own check, c2-clean |
+| top aspect | about 1.3:1 | 1.48:1, missed | own check, c2-clean |
+| SLVT share | at most 35% a level | 16.6% partition, 5.0% top | own check, c2-clean |
+| partition channel | at most 12 um | 8.856 um | own check, c2-clean |
+| max transition 80 ps data | met | met at both levels | c2-clean |
+| clock slew 50 ps | met | partition 37.3 ps, top 44.8 ps at most | own check, c2-clean |
+| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.452%, top 1.145%, 1.60% stacked | c2-clean |
+| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | c2-clean |
+| clock trunk on M5-M6 / M6-M7 | no segment below | partition 44.1 um, none below; top 492.6 um on M6-M7 and 219.8 um below, missed | own check, c2-clean |
+| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, c2-clean |
+| coverage, mutants | 90%; 26/30 and 14/20 | pass at both levels | c2-clean |
+
+Timing of paths that touch the line-buffer and store macros, and the
+macros' share of power and drop, rest on a typical-only macro view
+scaled by the grade script, and are estimates.
 
 ## RTL freeze
 
