@@ -532,7 +532,8 @@ die                         114.048 x 112.32 um     345.168 x 233.496 um
 ==========================  ======================  ======================
 
 The partition figures are those of run p14-signoff and the top's those
-of run t14-route.
+of run t14-route. The outlines were reshaped after the freeze (see
+Floorplan), with the RTL unchanged.
 
 Timing plan
 -----------
@@ -638,10 +639,14 @@ record are in the run records.
 Partition
 ~~~~~~~~~
 
-The partition is 114.048 x 112.32 um (264 x 0.432 um wide, 416 rows of
-0.27 um tall) at 53% utilization. The plan's 112.32 um square gave 56%
-with the synthesized area, so the width follows the synthesis while the
-height stays fixed for the top's track rule. All signal pins are on the
+The partition is 108.864 x 120.96 um (252 x 0.432 um wide, 448 rows of
+0.27 um tall), 1.11:1, and holds the final cells and macros at 53.5% of
+its outline with the cell area of run c2-clean. Its height is a multiple
+of 8.64 um, so rows and the 192 nm M4 and M6 grid repeat in copies
+flipped about X, and its width is a multiple of 1.728 um, so the site
+and the vertical layers' tracks repeat in copies mirrored about Y. The
+earlier 114.048 x 112.32 um outline held 55.5% and made the top 1.48:1.
+All signal pins are on the
 east edge, toward its north end, which faces the spine in the ``R0``
 copy. The six macros sit in the south-west corner, away from the pins,
 in three columns of two: column A mirrored with its pins east, a 6 um
@@ -658,14 +663,15 @@ and the abstract shows those tracks open.
 Top
 ~~~
 
-The die is 345.168 x 233.496 um. The west partitions start after an
-8.208 um strip along the west edge for the APB and test pin buffers.
-The two partitions on a side are stacked with a plain channel of
-8.856 um, and the spine between the sides is 108.864 um wide. The plan
-had an 88 um spine and a 1.38:1 die, but the top synthesized at about
-26,000 cells against the planned 16,000, and holding it at 52% takes
-the wider spine. The die is therefore 1.48:1, against the required
-"about 1.3:1"; this target is missed and open. The
+The die is 329.616 x 250.776 um (1.31:1). The west partitions start
+after an 8.208 um strip along the west edge for the APB and test pin
+buffers. The two partitions on a side are stacked with a plain channel
+of 8.856 um, and the spine between the sides is 103.68 um wide. The
+plan had an 88 um spine, but the top synthesized at about 26,000 cells
+against the planned 16,000, and the spine holds them at 52% only at
+about 104 um. With the earlier, wider partition the die was 1.48:1
+(run c2-clean); the taller partition brings the top to about 1.3:1 at
+both utilizations. The
 copies are oriented so that all partition pins cluster around the
 middle band:
 
@@ -698,8 +704,8 @@ only if both layers share a mirror axis. The kit's M4 (12 nm offset,
 project's own track script with M6 at a 12 nm offset. A flipped copy
 then sits where its origin plus its height is 24 nm modulo 192 nm.
 Its origin must also lie on the 27 nm fin grid. The partition height,
-112.32 um, is 4,160 fin pitches, so the channel decides the north
+120.96 um, is 4,480 fin pitches, so the channel decides the north
 copies' fin offset. A channel of 8.856 um is 328 fin pitches and is
 24 nm modulo 192 nm, so both conditions hold: the north copies sit at
-y = 121.176 um, which is 4,488 fin pitches, and 121.176 + 112.32 =
-233.496 um is 24 nm modulo 192 nm.
+y = 129.816 um, which is 4,808 fin pitches, and 129.816 + 120.96 =
+250.776 um is 24 nm modulo 192 nm.

@@ -135,6 +135,15 @@ def test_wide_channel_fails(cases):
     assert "MISS channels: widest plain 14.000 um" in output
 
 
+def test_wide_top_outline_fails(cases):
+    # the die 10 um wider than the case's 1.3:1
+    wide = bad_copy(cases / "owncheck_floor_top.def", "wide_outline.def",
+                    r"DIEAREA \( 0 0 \) \( (\d+) ", lambda match: f"DIEAREA ( 0 0 ) ( {int(match[1]) + 10000} ")
+    code, verdict, output = floorplan("dpe_top", wide, "--partition", "owncheck_partition", *ir_reports(cases))
+    assert (code, verdict) == (1, "FAIL"), output
+    assert "MISS aspect: 1.452:1 (1.25:1 to 1.35:1)" in output
+
+
 def test_unmeasured_ir_drop_fails(cases):
     code, verdict, output = floorplan("dpe_path", cases / "owncheck_floor_path.def",
                                       "--ir-report", f"dpe_path={cases / 'owncheck_ir_dpe_path.json'}")

@@ -40,13 +40,14 @@ export ABC_AREA = 0
 export POST_SYNTH_TCL = $(PATH_FLOW_DIR)/test_pins.tcl
 
 # floorplan
-# 53% of the core with the synthesized cells after the scan swap and the
-# macros (6,535 um2 at 14 candidates). The height stays 112.32 um, a multiple
-# of 8.64 um (rows and the 192 nm M4/M6 grid); the width is a multiple of
-# 1.728 um, which keeps the site, M1/M3, M5 and M7 grids in copies mirrored
-# about Y.
-export DIE_AREA = 0 0 114.048 112.32
-export CORE_AREA = 1.08 1.08 112.968 111.24
+# 53.5% of the die with the final cells and the six macros (7,049 um2 in
+# run c2-clean), under the die-area goal of 13,350 um2. The height is
+# 120.96 um, a multiple of 8.64 um (rows and the 192 nm M4/M6 grid), and
+# the width 108.864 um, a multiple of 1.728 um, which keeps the site,
+# M1/M3, M5 and M7 grids in copies mirrored about Y. At 1.11:1 the east
+# pin edge is 8.64 um longer than before, and the top comes to about 1.31:1.
+export DIE_AREA = 0 0 108.864 120.96
+export CORE_AREA = 1.08 1.08 107.784 119.88
 # every third M6 track left to the top
 export RESERVE_M6_TRACKS = 1
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl

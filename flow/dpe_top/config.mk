@@ -44,15 +44,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(PARTITION_FAST_LIB)
 
 # Floorplan: an 8.208 um strip, two stacked partitions and an 8.856 um
-# channel on each side of a 108.864 um spine. The die follows the partition
+# channel on each side of a 103.68 um spine. The die follows the partition
 # outline: two partitions and the channel tall, the strip, two partitions and
-# the spine wide. The channel is 328 fin pitches of 27 nm and 24 nm modulo
-# 192 nm, so the north copies, flipped about X, stay on the fin grid and on
-# the top's M4 and M6 tracks. The core starts one row in, so the edge rails
+# the spine wide, which with the 108.864 x 120.96 um partition gives
+# 329.616 x 250.776 um (1.31:1) and 52% in the spine with run c2-clean's
+# cells. The channel is 328 fin pitches of 27 nm and 24 nm modulo 192 nm,
+# so the north copies, flipped about X, stay on the fin grid and on the
+# top's M4 and M6 tracks. The core starts one row in, so the edge rails
 # stay inside the die.
 export DPE_WEST_STRIP = 8.208
 export DPE_CHANNEL = 8.856
-export DPE_SPINE = 108.864
+export DPE_SPINE = 103.68
 PARTITION_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PARTITION_LEF))
 DIE_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.3f", $(DPE_WEST_STRIP) + 2 * $$1 + $(DPE_SPINE)}')
 DIE_HEIGHT := $(shell echo $(PARTITION_SIZE) | awk '{printf "%.3f", 2 * $$2 + $(DPE_CHANNEL)}')

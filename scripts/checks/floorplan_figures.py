@@ -11,12 +11,13 @@ import tomllib
 import odb
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+# Aspect bounds are the long side over the short side: the partition is
+# near-square, the top about 1.3:1.
 TARGETS = {
-    "dpe_path": {"utilization": 0.53, "aspect": 1.0, "partitions": 0},
-    "dpe_top": {"utilization": 0.52, "aspect": 1.3, "partitions": 4},
+    "dpe_path": {"utilization": 0.53, "aspect": (1.0, 1.15), "partitions": 0},
+    "dpe_top": {"utilization": 0.52, "aspect": (1.25, 1.35), "partitions": 4},
 }
-UTILIZATION_TOLERANCE = 0.03
-ASPECT_TOLERANCE = 0.1
+UTILIZATION_TOLERANCE = 0.015
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX = 0.35
 IR_BUDGET_PCT = 2.0
@@ -68,7 +69,7 @@ def utilization(report, level, block, cells, macros, partitions):
     target = TARGETS[level]["utilization"]
     scale = dbu * dbu
     report.item("utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
-                f"{value:.1%} ({target:.0%} +-{UTILIZATION_TOLERANCE * 100:.0f} points)",
+                f"{value:.1%} ({target:.0%} +-{UTILIZATION_TOLERANCE * 100:.1f} points)",
                 f" = ({cell_area / scale:.0f} um2 cells + {macro_area / scale:.0f} um2 macros) / "
                 f"{available / scale:.0f} um2" + (" of die less partitions" if partitions else " of outline")
                 + ", fill and decap cells left out")
@@ -77,11 +78,11 @@ def utilization(report, level, block, cells, macros, partitions):
 def aspect(report, level, block):
     die = die_of(block)
     width, height = die[2] - die[0], die[3] - die[1]
-    value = width / height
-    target = TARGETS[level]["aspect"]
+    value = max(width, height) / min(width, height)
+    low, high = TARGETS[level]["aspect"]
     dbu = block.getDbUnitsPerMicron()
-    report.item("aspect", abs(value - target) <= ASPECT_TOLERANCE,
-                f"{value:.2f}:1 ({target:.1f}:1 +-{ASPECT_TOLERANCE})",
+    report.item("aspect", low <= value <= high,
+                f"{value:.3f}:1 ({low:.2f}:1 to {high:.2f}:1)",
                 f", outline {width / dbu:.3f} x {height / dbu:.3f} um")
 
 
