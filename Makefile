@@ -14,6 +14,7 @@ include flow/dpe_path.mk
 include flow/dpe_top.mk
 include flow/checks.mk
 include flow/owncheck.mk
+include flow/overview.mk
 
 SIGNOFF_OUT = build/signoff
 
@@ -30,7 +31,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 own-tests:
-	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py
+	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py tests/test_cell_classes.py
 
 # Constraints and taps of each level before routing. The top takes the
 # partition's views from its globally placed database.
