@@ -23,8 +23,8 @@ gds = "build/dpe_top/results/asap7/dpe_top/base/6_final.gds"
 # Supply feed points, one a rail every 40 um on the M9 straps
 [power]
 # written by scripts/power_sources.py from the top's grid
-sources.VDD = [["M9", 23.000, 20.000], ["M9", 59.000, 20.000], ["M9", 101.000, 20.000], ["M9", 143.000, 20.000], ["M9", 179.000, 20.000], ["M9", 221.000, 20.000], ["M9", 263.000, 20.000], ["M9", 299.000, 20.000], ["M9", 341.000, 20.000], ["M9", 23.000, 60.000], ["M9", 59.000, 60.000], ["M9", 101.000, 60.000], ["M9", 143.000, 60.000], ["M9", 179.000, 60.000], ["M9", 221.000, 60.000], ["M9", 263.000, 60.000], ["M9", 299.000, 60.000], ["M9", 341.000, 60.000], ["M9", 23.000, 100.000], ["M9", 59.000, 100.000], ["M9", 101.000, 100.000], ["M9", 143.000, 100.000], ["M9", 179.000, 100.000], ["M9", 221.000, 100.000], ["M9", 263.000, 100.000], ["M9", 299.000, 100.000], ["M9", 341.000, 100.000], ["M9", 23.000, 140.000], ["M9", 59.000, 140.000], ["M9", 101.000, 140.000], ["M9", 143.000, 140.000], ["M9", 179.000, 140.000], ["M9", 221.000, 140.000], ["M9", 263.000, 140.000], ["M9", 299.000, 140.000], ["M9", 341.000, 140.000], ["M9", 23.000, 180.000], ["M9", 59.000, 180.000], ["M9", 101.000, 180.000], ["M9", 143.000, 180.000], ["M9", 179.000, 180.000], ["M9", 221.000, 180.000], ["M9", 263.000, 180.000], ["M9", 299.000, 180.000], ["M9", 341.000, 180.000], ["M9", 23.000, 220.000], ["M9", 59.000, 220.000], ["M9", 101.000, 220.000], ["M9", 143.000, 220.000], ["M9", 179.000, 220.000], ["M9", 221.000, 220.000], ["M9", 263.000, 220.000], ["M9", 299.000, 220.000], ["M9", 341.000, 220.000]]
-sources.VSS = [["M9", 38.000, 40.000], ["M9", 80.000, 40.000], ["M9", 122.000, 40.000], ["M9", 158.000, 40.000], ["M9", 200.000, 40.000], ["M9", 242.000, 40.000], ["M9", 278.000, 40.000], ["M9", 320.000, 40.000], ["M9", 38.000, 80.000], ["M9", 80.000, 80.000], ["M9", 122.000, 80.000], ["M9", 158.000, 80.000], ["M9", 200.000, 80.000], ["M9", 242.000, 80.000], ["M9", 278.000, 80.000], ["M9", 320.000, 80.000], ["M9", 38.000, 120.000], ["M9", 80.000, 120.000], ["M9", 122.000, 120.000], ["M9", 158.000, 120.000], ["M9", 200.000, 120.000], ["M9", 242.000, 120.000], ["M9", 278.000, 120.000], ["M9", 320.000, 120.000], ["M9", 38.000, 160.000], ["M9", 80.000, 160.000], ["M9", 122.000, 160.000], ["M9", 158.000, 160.000], ["M9", 200.000, 160.000], ["M9", 242.000, 160.000], ["M9", 278.000, 160.000], ["M9", 320.000, 160.000], ["M9", 38.000, 200.000], ["M9", 80.000, 200.000], ["M9", 122.000, 200.000], ["M9", 158.000, 200.000], ["M9", 200.000, 200.000], ["M9", 242.000, 200.000], ["M9", 278.000, 200.000], ["M9", 320.000, 200.000]]
+sources.VDD = [["M9", 23.000, 20.000], ["M9", 59.000, 20.000], ["M9", 101.000, 20.000], ["M9", 143.000, 20.000], ["M9", 179.000, 20.000], ["M9", 221.000, 20.000], ["M9", 263.000, 20.000], ["M9", 299.000, 20.000], ["M9", 23.000, 60.000], ["M9", 59.000, 60.000], ["M9", 101.000, 60.000], ["M9", 143.000, 60.000], ["M9", 179.000, 60.000], ["M9", 221.000, 60.000], ["M9", 263.000, 60.000], ["M9", 299.000, 60.000], ["M9", 23.000, 100.000], ["M9", 59.000, 100.000], ["M9", 101.000, 100.000], ["M9", 143.000, 100.000], ["M9", 179.000, 100.000], ["M9", 221.000, 100.000], ["M9", 263.000, 100.000], ["M9", 299.000, 100.000], ["M9", 23.000, 140.000], ["M9", 59.000, 140.000], ["M9", 101.000, 140.000], ["M9", 143.000, 140.000], ["M9", 179.000, 140.000], ["M9", 221.000, 140.000], ["M9", 263.000, 140.000], ["M9", 299.000, 140.000], ["M9", 23.000, 180.000], ["M9", 59.000, 180.000], ["M9", 101.000, 180.000], ["M9", 143.000, 180.000], ["M9", 179.000, 180.000], ["M9", 221.000, 180.000], ["M9", 263.000, 180.000], ["M9", 299.000, 180.000], ["M9", 23.000, 220.000], ["M9", 59.000, 220.000], ["M9", 101.000, 220.000], ["M9", 143.000, 220.000], ["M9", 179.000, 220.000], ["M9", 221.000, 220.000], ["M9", 263.000, 220.000], ["M9", 299.000, 220.000]]
+sources.VSS = [["M9", 38.000, 40.000], ["M9", 80.000, 40.000], ["M9", 122.000, 40.000], ["M9", 158.000, 40.000], ["M9", 200.000, 40.000], ["M9", 242.000, 40.000], ["M9", 278.000, 40.000], ["M9", 320.000, 40.000], ["M9", 38.000, 80.000], ["M9", 80.000, 80.000], ["M9", 122.000, 80.000], ["M9", 158.000, 80.000], ["M9", 200.000, 80.000], ["M9", 242.000, 80.000], ["M9", 278.000, 80.000], ["M9", 320.000, 80.000], ["M9", 38.000, 120.000], ["M9", 80.000, 120.000], ["M9", 122.000, 120.000], ["M9", 158.000, 120.000], ["M9", 200.000, 120.000], ["M9", 242.000, 120.000], ["M9", 278.000, 120.000], ["M9", 320.000, 120.000], ["M9", 38.000, 160.000], ["M9", 80.000, 160.000], ["M9", 122.000, 160.000], ["M9", 158.000, 160.000], ["M9", 200.000, 160.000], ["M9", 242.000, 160.000], ["M9", 278.000, 160.000], ["M9", 320.000, 160.000], ["M9", 38.000, 200.000], ["M9", 80.000, 200.000], ["M9", 122.000, 200.000], ["M9", 158.000, 200.000], ["M9", 200.000, 200.000], ["M9", 242.000, 200.000], ["M9", 278.000, 200.000], ["M9", 320.000, 200.000], ["M9", 38.000, 240.000], ["M9", 80.000, 240.000], ["M9", 122.000, 240.000], ["M9", 158.000, 240.000], ["M9", 200.000, 240.000], ["M9", 242.000, 240.000], ["M9", 278.000, 240.000], ["M9", 320.000, 240.000]]
 
 [[mode]]
 name = "func"
