@@ -189,6 +189,11 @@ proc mean_latency {inst} {
   return [expr {$total / [llength $sinks]}]
 }
 
+# gate drivers
+source [file join [file dirname [info script]] .. common clock_chains.tcl]
+insert_gate_drivers $block clock_hub $delay_cell
+estimate_parasitics -placement
+
 set latencies [dict create]
 dict for {section inst} $roots {
   dict set latencies $section [mean_latency $inst]
@@ -213,6 +218,9 @@ dict for {section inst} $roots {
   utl::info FLW 853 [format "%s: %d delay buffers, mean latency %.1f ps, aimed at %.1f ps" \
     $section $count [dict get $latencies $section] $target]
 }
+
+# delay chains beside their loads
+pack_clock_chains $block
 detailed_placement
 global_connect
 
@@ -233,3 +241,6 @@ foreach net [clock_nets $clock_net] {
   set worst [expr {max($worst, [worst_slew $net])}]
 }
 utl::info FLW 857 [format "clock tree: worst slew %.1f ps at the slow corner, placement estimate" $worst]
+
+# clock network fixed
+fix_clock_network [clock_nets $clock_net]

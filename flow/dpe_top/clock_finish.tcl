@@ -263,17 +263,8 @@ proc mean_latency {inst} {
 }
 
 # gate drivers
-# A net into a clock gate's CLK pin is a leaf for the router, which takes
-# it on the signal layers. A gate that hangs on the hub net itself gets a
-# buffer of its own, so the hub net drives buffers only and stays on M6-M7.
-dict for {section inst} $roots {
-  if {[is_gate $inst] && [[[$inst findITerm CLK] getNet] getName] eq "clock_hub"} {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [[$inst findITerm CLK] getName]] \
-      -buffer_name clock_gate_driver_$section -net_name clock_gate_$section \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
-}
+source [file join [file dirname [info script]] .. common clock_chains.tcl]
+insert_gate_drivers $block clock_hub $delay_cell
 estimate_parasitics -placement
 
 set latencies [dict create]
@@ -376,73 +367,8 @@ while {abs($partition_mean - $top_mean) > $step / 2 && $count < 24} {
 }
 utl::info FLW 953 [format "%d delay stages; partitions %.1f ps, top registers %.1f ps" $count $partition_mean $top_mean]
 
-# gates beside their drivers
-# The net from a gate's driver to its CLK pin is a leaf as well, so the
-# driver abuts the gate, on its row, and the net stays within pin access.
-# Both are fixed, and the legalizer moves the cells under them.
-proc overlaps {box boxes} {
-  foreach other $boxes {
-    lassign $other x0 y0 x1 y1
-    if {[lindex $box 0] < $x1 && $x0 < [lindex $box 2] && [lindex $box 1] < $y1 && $y0 < [lindex $box 3]} {
-      return 1
-    }
-  }
-  return 0
-}
-set held {}
-set packed 0
-set trunk_nets [clock_nets $clock_net]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-proc row_orient {block y} {
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} {
-      return [$row getOrient]
-    }
-  }
-  return ""
-}
-foreach inst [$block getInsts] {
-  if {![is_gate $inst] || [lsearch -exact $trunk_nets [[$inst findITerm CLK] getNet]] < 0} {
-    continue
-  }
-  set driver [driver_of [[$inst findITerm CLK] getNet]]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    utl::error FLW 958 "[$inst getName]: its CLK pin is not driven by a buffer"
-  }
-  set gate_width [[$inst getMaster] getWidth]
-  set width [[$driver getMaster] getWidth]
-  lassign [$inst getLocation] gate_x gate_y
-  set placed 0
-  foreach rows {0 1 -1 2 -2 3 -3} {
-    foreach sites {0 -4 4 -8 8 -12 12 -16 16} {
-      set x [expr {$gate_x + $sites * $site_width}]
-      set y [expr {$gate_y + $rows * $row_height}]
-      set orient [row_orient $block $y]
-      set pair [list [expr {$x - $width}] $y [expr {$x + $gate_width}] [expr {$y + $row_height}]]
-      if {$orient eq "" || [overlaps $pair $held]} {
-        continue
-      }
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $driver setOrient $orient
-      $driver setLocation [expr {$x - $width}] $y
-      lappend held $pair
-      set placed 1
-      break
-    }
-    if {$placed} {
-      break
-    }
-  }
-  if {!$placed} {
-    utl::error FLW 959 "no room beside [$inst getName] for its clock driver"
-  }
-  $inst setPlacementStatus FIRM
-  $driver setPlacementStatus FIRM
-  incr packed
-}
-utl::info FLW 960 "$packed clock gates with their driver abutting"
+# delay chains beside their loads
+pack_clock_chains $block
 detailed_placement
 global_connect
 
@@ -467,17 +393,4 @@ foreach net [clock_nets $clock_net] {
 utl::info FLW 857 [format "clock tree: worst slew %.1f ps at the slow corner, placement estimate" $worst]
 
 # clock network fixed
-# A clock cell that a later repair moves has its nets routed again
-# incrementally, and in run c2-clean those reroutes took trunk nets at the
-# hub below M6. Every buffer, inverter and gate of the clock network is
-# fixed from here, and the later repairs legalize around them.
-set fixed_clock 0
-foreach net [concat [clock_nets $clock_net] [clock_nets [[$block findBTerm pclk] getNet]]] {
-  set driver [driver_of $net]
-  if {$driver ne "" && [[$driver getMaster] getType] eq "CORE"} {
-    $driver setPlacementStatus FIRM
-    incr fixed_clock
-  }
-}
-utl::info FLW 966 "$fixed_clock clock cells fixed"
-
+fix_clock_network [concat [clock_nets $clock_net] [clock_nets [[$block findBTerm pclk] getNet]]]
