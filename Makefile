@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 PATH_CORES ?= $(NUM_CORES)
 TOP_CORES ?= $(NUM_CORES)
 
-.PHONY: all ci test bench function model-test own-tests early floorplan-check signoff signoff-path signoff-top clean
+.PHONY: all ci test bench function model-test own-tests early floorplan-check signoff signoff-path signoff-top handoff clean
 
 all: path-final path-views top-final
 
@@ -14,6 +14,7 @@ include flow/dpe_path.mk
 include flow/dpe_top.mk
 include flow/checks.mk
 include flow/owncheck.mk
+include flow/handoff.mk
 include flow/overview.mk
 
 SIGNOFF_OUT = build/signoff
@@ -31,7 +32,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 own-tests:
-	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py tests/test_cell_classes.py
+	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py tests/test_cell_classes.py tests/test_handoff.py
 
 # Constraints and taps of each level before routing. The top takes the
 # partition's views from its globally placed database.
