@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   MAKE_TRACKS=$(CURDIR)/flow/common/make_tracks.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-image top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-clock-groups top-check top-image top-clean
 
 # Partition views, one corner a session. The routed partition's libraries
 # are copied, and its abstract gets the top's obstructions (M1 to M5 closed,
@@ -86,6 +86,11 @@ top-image:
 TOP_STAGE ?= 3_place
 top-timing:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/timing_report.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_timing \
+	  TIMING_STAGE=$(TOP_STAGE)
+
+# Clock arrival by hub branch against the partitions' own trees: make top-clock-groups TOP_STAGE=4_cts
+top-clock-groups:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/clock_groups.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_clock_groups \
 	  TIMING_STAGE=$(TOP_STAGE)
 
 top-check: top-place

@@ -25,18 +25,22 @@ proc driver_inst {net} {
   return ""
 }
 
-# branch: the last cell before the hub and trunk nets
+# branch: the gate or tap nearest the hub, past its delay chain
 proc branch_of {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 40} {incr depth} {
+  set section "port"
+  for {set depth 0} {$depth < 60} {incr depth} {
     set driver [driver_inst $net]
     if {$driver eq ""} {
-      return "port"
+      return $section
+    }
+    if {![regexp {^clock_(delay|gate_driver)_} [$driver getName]]} {
+      set section [regsub {^clock_|_tap$|\.u_icg$} [$driver getName] {}]
     }
     set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
     set above [[$driver findITerm $input] getNet]
     if {[$above getName] in {clock_hub clock_trunk}} {
-      return [regsub {^clock_|_tap$|\.u_icg$} [$driver getName] {}]
+      return $section
     }
     set net $above
   }
@@ -45,16 +49,15 @@ proc branch_of {iterm} {
 
 set groups [dict create]
 foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    utl::error FLW 982 "no database pin for [get_full_name $pin]"
   }
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "dpe_path"} {
     continue
   }
-  if {[[[$iterm getNet] getName] ne ""] && [[[$inst getMaster] getName] eq "fakeram_256x64"]} {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     set branch "macros [branch_of $iterm]"
   } else {
     set branch [branch_of $iterm]
