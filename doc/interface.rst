@@ -73,9 +73,17 @@ The register block is an APB slave in the ``pclk`` domain. Every access
 takes one wait state: ``apb_pready`` is high in the second cycle of the
 access phase, with ``apb_prdata`` and ``apb_pslverr``, and low
 otherwise. Byte strobes and protection are not used; every access is a
-32-bit word. Address bits 1:0 are ignored. An access whose setup phase
-falls in the ``pclk`` cycle in which the synchronized ``presetn`` is
-released may take a second wait state.
+32-bit word. Address bits 1:0 are ignored. A write takes effect at the
+edge that completes it, so an access that follows it back to back
+already sees the new value.
+
+While ``presetn`` is low no access completes. The register block leaves
+reset at the second ``pclk`` edge after ``presetn`` rises, and
+``apb_pready`` is high at the earliest in the cycle after the third
+edge. An access that is already in its access phase when the block
+leaves reset, as one whose setup phase falls in the cycle of the rise
+is, completes in that cycle and so takes two or more wait states. Later
+accesses take their one wait state.
 
 Registers
 ---------
@@ -113,21 +121,164 @@ Fields not listed read 0 and ignore writes.
   ``irq`` is ``FRAME_DONE and IRQ_ENABLE.FRAME_DONE``, registered.
 
 Requests that meet
-~~~~~~~~~~~~~~~~~~
+------------------
 
-* APPLY during a transfer: the register block completes the transfer in
-  progress with the bundle it holds, then sends the values as they are
-  when that transfer ends. Several APPLY writes during one transfer give
-  one further send.
-* A write to FRAME or PENALTY during a transfer changes the register at
-  once. The bundle in transfer keeps the earlier values.
-* Two bundles that reach the core inside one frame: the later one
-  replaces the earlier, and only the later is applied at the frame
-  start.
-* A core reset during a transfer: the transfer is closed without a load
-  in the core, and once the core has left reset the register block sends
-  its values as they are then. The first frame after the reset uses
-  them.
+The table gives the outcome wherever two requests can meet on one
+register, port or resource, and the bench run that shows it. The runs
+are listed in the Testbench section of the Lempa-DPE specification.
+"Order free" means that either order can happen and the ports cannot
+tell which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - requests
+     - outcome
+     - bench
+   * - A write and a read of one register, back to back
+     - The read returns the written value. A read followed by a write
+       returns the old value.
+     - ``registers``
+   * - A write with ``apb_pslverr``, then a read
+     - The register keeps its value.
+     - ``registers``
+   * - A read of STATUS in the cycle in which the status changes
+     - The read returns the value of one ``pclk`` cycle. STATUS.FRAMES
+       never goes back except through a reset.
+     - every run, on every STATUS read
+   * - A frame completion and a clearing write to IRQ_STATUS in one cycle
+     - The set wins and FRAME_DONE stays 1.
+     - ``reset_sweep``
+   * - A write to IRQ_ENABLE or IRQ_STATUS, and ``irq``
+     - ``irq`` follows FRAME_DONE and IRQ_ENABLE one ``pclk`` edge after
+       the edge at which either changes, in either order.
+     - ``registers``
+   * - A write to FRAME or PENALTY while a frame runs, without APPLY
+     - Only the register changes. The running frame and the ones after
+       it keep the configuration in the core until a send.
+     - ``registers``
+   * - APPLY during a transfer
+     - The transfer in progress completes with the bundle it holds, and
+       the values as they are when it ends are sent next. Several APPLY
+       writes during one transfer give one further send.
+     - ``registers``, ``crossing``
+   * - A write to FRAME or PENALTY during a transfer
+     - The register changes at once, and the bundle in transfer keeps
+       the earlier values. A write that completes in the cycle in which
+       a waiting send starts misses that send and goes with the next
+       APPLY. The ports cannot show that cycle, so the order is free.
+     - ``crossing``
+   * - Two bundles that reach the core inside one frame
+     - The later replaces the earlier, and only the later is applied at
+       the next frame start.
+     - ``frames``
+   * - A send and the start of a frame
+     - A frame runs wholly with the bundle that the core holds when its
+       first position advances. A bundle that reaches the core in that
+       cycle or later applies from the next frame. A send that is still
+       busy when the first position is offered may apply to either:
+       order free. Software that needs a frame to use new values waits
+       for STATUS.SEND_BUSY to clear before offering its first position.
+     - ``frames``
+   * - A core reset during a transfer
+     - The transfer is closed without a load in the core. Once the core
+       has left reset the register block sends its values as they are
+       then, and the first frame after the reset uses them.
+     - ``reset_sweep``, ``registers``
+   * - APPLY, or an access, while the core is in reset
+     - Accesses complete as usual, with STATUS.CORE_READY at 0. A send
+       waits for the core to leave reset, with STATUS.SEND_BUSY at 1.
+     - ``registers``
+   * - An APB reset during a transfer
+     - The bundle holds until the core has acknowledged it. The reset
+       returns the request to its reset level, which the core may take
+       as a further request for the same bundle and load again, which
+       changes nothing. The core goes on with its configuration and
+       applies the defaults that the register block sends after the
+       release at its next frame start.
+     - ``resets``
+   * - An access during an APB reset, or at its end
+     - No access completes in reset, and ``apb_pready``, ``apb_pslverr``
+       and ``irq`` are low. The first access completes as the APB section
+       states.
+     - ``resets``
+   * - An APB reset alone while the core has counted frames
+     - The registers return to their defaults. STATUS.FRAMES reads 0
+       until the first status transfer and then the core's count. The
+       design also sets FRAME_DONE at that return, although no frame has
+       completed, against the rule that only a frame completion sets it.
+       This is open.
+     - ``apb_reset_status`` fails, and is not a sign-off run
+   * - A core reset, and STATUS.FRAMES
+     - The count clears to 0, which does not set FRAME_DONE.
+     - ``registers``, ``resets``
+   * - A frame completion and a core reset within about ten ``pclk``
+       cycles of it
+     - The completion may be lost from STATUS.FRAMES and FRAME_DONE:
+       order free. A reset during the flush never sets FRAME_DONE, and a
+       completion that STATUS has shown always has.
+     - ``resets``
+   * - A core reset during traffic, or with the output stalled
+     - ``tile_ready`` and ``disp_valid`` fall at once. The positions and
+       outputs of the frame cut short are lost, and the next frame
+       starts from its position 0.
+     - ``resets``
+   * - The tile stream in the first cycles after a core reset
+     - ``tile_ready`` stays low until the configuration has arrived,
+       which takes at least two ``pclk`` periods after ``rst_n`` rises.
+     - every run, on every core reset
+   * - ``tile_valid`` without ``tile_ready``
+     - Nothing is transferred, and the source may change or withdraw the
+       position.
+     - ``stalls``
+   * - The next frame's positions during the flush
+     - The skid buffer accepts up to two of them, and the rest wait for
+       ``tile_ready``.
+     - ``frames``, ``stalls``
+   * - ``disp_ready`` low with the output FIFO full
+     - ``disp_valid`` and ``disp_data`` hold, the engine stops advancing,
+       and ``tile_ready`` falls once the skid buffer is full. Nothing is
+       lost.
+     - ``stalls``, ``resets``
+   * - ``test_mode`` at 1 during operation
+     - Every clock gate of the core opens, so the stream and the frame
+       count are undefined until a core reset, which alone restores the
+       core. The register block is not affected.
+     - ``registers``, during a full output stall
+   * - ``scan_en`` at 1 during operation
+     - In the delivered netlist every scan flop of both domains takes
+       its chain input, so both resets must follow. The RTL has no
+       chains and ignores ``scan_en``.
+     - none
+   * - Both resets together
+     - Both of the outcomes above, as the specification's reset table
+       gives.
+     - ``resets``
+   * - ``rst_n`` and ``adv`` at a partition
+     - While ``rst_n`` is low the partition takes ``adv`` as 0 and every
+       stage loads in each cycle, so a reset during a stall still clears
+       the pipeline. ``path_cost`` carries positions again from the ninth
+       advance after the reset.
+     - ``resets``, with the output stalled
+
+These cases have no bench run or assertion, or only part of one:
+
+* ``scan_en`` at 1 during operation has none. The RTL has no chains, and
+  the gate-level runs hold ``scan_en`` at 0. The scan shift check shows
+  that the chains shift, not what operation meets afterwards.
+* An APB reset alone while the core has counted frames is checked by
+  the run ``apb_reset_status``, which the design fails, as the table
+  states.
+* A write that completes in the very cycle in which a waiting send
+  starts is order free. The run ``crossing`` makes writes during a
+  transfer but does not aim at that cycle.
+* ``test_mode`` is raised only while the output is stalled and the
+  engine does not advance. With advancing traffic the pipeline's extra
+  steps trip the previous-row store's access assertion in the RTL, which
+  stops the run.
+* A frame completion that meets a core reset is run once in ``resets``,
+  where either outcome passes.
 
 ``dpe_path`` ports
 ------------------

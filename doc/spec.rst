@@ -403,12 +403,22 @@ both                           Both of the above.
 The minimum reset lengths cover the synchronizer, the partition's port
 register, the clock-gate latch and one clearing edge, with margin:
 
-=========  ======================
+=========  ==============================================================
 reset      minimum length
-=========  ======================
-rst_n      8 ``clk`` cycles
+=========  ==============================================================
+rst_n      8 ``clk`` cycles, and when both resets are asserted at once,
+           as at power-up, at least 2 ``pclk`` cycles as well
 presetn    4 ``pclk`` cycles
-=========  ======================
+=========  ==============================================================
+
+The register block's configuration request is reset on a ``pclk`` edge,
+up to one ``pclk`` cycle after ``presetn`` is asserted. When both resets
+start together, the core's reset must outlast that edge and the
+request's synchronizer, or a request left toggled by the power-up state
+reaches the core after its release and loads the register block's
+bundle before the block has sent one. At 8 ``clk`` cycles alone, a
+power-up from a random state raised ``tile_ready`` 4.3 ns after the
+release in gate-level runs.
 
 A pipeline stage is clocked only through a gate opened by ``adv``. If
 ``rst_n`` came while the output was stalled, ``adv`` would stay 0 for
@@ -709,3 +719,120 @@ copies' fin offset. A channel of 8.856 um is 328 fin pitches and is
 24 nm modulo 192 nm, so both conditions hold: the north copies sit at
 y = 129.816 um, which is 4,808 fin pitches, and 129.816 + 120.96 =
 250.776 um is 24 nm modulo 192 nm.
+
+Testbench
+---------
+
+The testbench drives ``dpe_top`` at its ports only. It compares every
+disparity word with the reference model's word for its case in
+``tests/cases``, checks both stream handshakes and the APB timing in
+every cycle, counts the outputs of each frame, and reads STATUS and
+IRQ_STATUS. The four partition copies are tested where they stand, by
+the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``workload``
+     - one frame of two groups at full rate, which gives the throughput
+       figure and the activity for power
+   * - ``stalls`` (seeds 1 and 2)
+     - two frames with random input gaps and output back-pressure
+   * - ``frames``
+     - frames back to back with two bundles inside one, an idle gap, and
+       a send that meets a frame's start, found by bisection over the
+       delay from the APPLY write to the first position
+   * - ``borders``
+     - tile borders, group changes, a flat frame and winners at both end
+       candidates
+   * - ``straps``
+     - textured frames in which every path shows
+   * - ``resets`` (seeds 1 and 2)
+     - each reset alone and both together, in mid-traffic, in a full
+       output stall, in configuration transfers and as a frame ends, and
+       APB accesses that meet the end of an APB reset
+   * - ``reset_sweep``
+     - a core reset in each ``clk`` cycle of a configuration transfer,
+       and clearing writes to IRQ_STATUS around each frame's completion
+   * - ``registers``
+     - fields, errors, back-to-back accesses, the interrupt and its
+       latency, a long core reset, requests that meet a transfer, and
+       ``test_mode`` during a full output stall
+   * - ``crossing``
+     - with a 100 ns core clock, writes and APPLY writes during a
+       configuration transfer
+   * - ``apb_reset_status``
+     - an APB reset alone after a counted frame. The design fails it
+       (see Requests that meet in the interface document), so it is not
+       a sign-off run.
+
+Mutants that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant runs simulate the RTL as Yosys reads it, without its assertions.
+The survivors below change no behaviour that the interface document
+fixes at the ports, so no run can catch them, and each row says which
+port would have to differ and why it does not. The mutants of the first
+and last rows break the previous-row store's access rules (the write
+seven advances after the read, never a read and a write in one bank in
+one cycle). Applied to the RTL with its assertions, they stop each bench
+run that was tried with them on the store's assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - mutant
+     - level
+     - port that would differ, and why it does not
+   * - Valid bits of S0 to R2 set early after a reset
+       (``u_input.s0_valid``, ``u_previous.s1_valid``, the reset of
+       ``u_previous.s2_valid`` and ``u_ring.r2_valid``, each stuck at 1)
+     - ``dpe_path``
+     - ``disp_data`` of a real position, through ``path_cost``. The valid
+       bits gate the store write only in the first seven advances after
+       a reset, and the extra writes carry what the stages loaded in
+       reset. After every core reset a frame begins with 2,576 dummy
+       advances at column 0 of the first row, where every path restarts,
+       so the reads that these writes meet are never used, and the
+       frame's first row rewrites every store address before its second
+       row reads one.
+   * - Bit 11 of the ring's m + P2e - P1 taken from candidates 12 and 13
+       while they do not hold the minimum
+       (``u_ring.u_limits.u_minimum.winner[3]`` inverted)
+     - ``dpe_path``
+     - ``disp_data``, through ``path_cost``. The term that the mutant adds
+       is that pair's minimum plus P2e - P1, at most 510 + 255, whose
+       bit 11 is always 0, so the limit never changes.
+   * - The core's reset synchronizer without the reset of its first stage
+       (``u_core_reset_sync.stage1``)
+     - ``dpe_top``
+     - ``tile_ready``, ``disp_valid`` or STATUS after a core reset. The
+       core leaves reset one ``clk`` edge early and stays idle until its
+       configuration arrives. The register block sends it only after its
+       own copy of the core reset has released through two ``pclk``
+       stages, and the request then crosses two ``clk`` stages, so
+       ``tile_ready`` rises in the same cycle either way. STATUS may
+       change one status transfer earlier, within the ten ``pclk``
+       cycles by which it may trail the core.
+   * - The up-left store written in every stall cycle
+       (``u_path_upleft.adv_p`` stuck at 1 in the store's write enable)
+     - ``dpe_top``
+     - ``disp_data``, through ``path_cost``. No store read happens in a
+       stall, and the word written is the one that the next advance
+       writes to the same address. Every previous-row word is read at
+       least two advances before the position that overwrites its
+       address reaches the write stage, so no read sees the early write.
+   * - Tile tags not loaded in reset (``u_core_reset_sync.stage2`` stuck
+       at 1 in ``u_front.u_tag.tile``)
+     - ``dpe_top``
+     - ``disp_data``. The first seven tags broadcast after a reset then
+       carry tile 3 instead of the tiles before frame position 0, so
+       their store reads and writes go to tile 3's words at column 0 and
+       meet in one bank. They are dummies at column 0 of the first row,
+       where every path restarts, so their reads are never used, and the
+       frame's first row rewrites those words before its second row
+       reads them.

@@ -151,6 +151,15 @@ module dpe_tb;
   logic powered_up = 1'b0;
   logic [31:0] test_random = 32'h0BAD_5EED;
   logic traffic_shuffle_on = 1'b0;
+  logic outputs_undefined = 1'b0;
+  real core_release_ns = 0.0;
+
+  // APB side records, in pclk edges
+  longint pclk_cycle = 0;
+  logic irq_seen = 1'b0;
+  longint irq_rise_cycle = -1;
+  longint clear_cycles [$];
+  int status_frames_seen = -1;
 
   // failure report
   function automatic void fail(string message);
@@ -324,6 +333,13 @@ module dpe_tb;
       end
     end
 
+    // The register block sees the core's release two pclk edges late and only then sends the
+    // configuration, so tile_ready cannot rise sooner.
+    if (rst_n && tile_ready && $realtime - core_release_ns < 2.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("tile_ready high %0.1f ns after the core reset ended, before a configuration could arrive",
+                     $realtime - core_release_ns));
+    end
+
     // tile stream
     if (tile_valid && tile_ready && source_slot >= 0) begin
       if (source_index == 0) begin
@@ -360,9 +376,11 @@ module dpe_tb;
       if (!rst_n) begin
         fail("disparity transfer during core reset");
       end
-      check_output(disp_data);
+      if (!outputs_undefined) begin
+        check_output(disp_data);
+      end
     end
-    if (hold_pending && rst_n && !reset_seen) begin
+    if (hold_pending && rst_n && !reset_seen && !outputs_undefined) begin
       if (!disp_valid) begin
         fail("disp_valid fell before its transfer");
       end else if (disp_data !== held_data) begin
@@ -376,8 +394,32 @@ module dpe_tb;
     disp_ready <= traffic_step(sink_mode, sink_duty, sink_random, clk_cycle, sink_burst_left, sink_burst_on);
   end
 
+  always @(posedge rst_n) begin
+    core_release_ns = $realtime;
+  end
+
+  // STATUS.FRAMES starts again from 0 after either reset
+  int reset_events = 0;
+
+  always @(negedge rst_n or negedge presetn) begin
+    reset_events++;
+    status_frames_seen = -1;
+  end
+
   // APB-side checks
   always @(posedge pclk) begin
+    pclk_cycle++;
+
+    // edges at which a clearing write to IRQ_STATUS completes, and the first edge that shows irq high
+    if (presetn && apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr[11:2] == ADDRESS_IRQ_STATUS[11:2]
+        && apb_pwdata[0]) begin
+      clear_cycles.push_back(pclk_cycle);
+    end
+    if (irq && !irq_seen) begin
+      irq_rise_cycle = pclk_cycle;
+    end
+    irq_seen = irq;
+
     if (!presetn) begin
       apb_reset_edges++;
     end else begin
@@ -435,6 +477,53 @@ module dpe_tb;
     end
   endtask
 
+  // Every STATUS read is one cycle's value, so the frame count read never goes back while
+  // neither domain is reset.
+  function automatic void check_status_read(logic [31:0] data, int resets_before);
+    if (reset_events != resets_before) begin
+      return;
+    end
+    if (status_frames_seen > int'(data[31:16])) begin
+      fail($sformatf("STATUS.FRAMES read %0d after %0d with no reset between", data[31:16], status_frames_seen));
+    end
+    status_frames_seen = int'(data[31:16]);
+  endfunction
+
+  // accesses back to back: each setup phase follows the last cycle of the access before it
+  task automatic apb_back_to_back(input int count, input logic write [8], input logic [11:0] address [8],
+                                  input logic [31:0] data [8], output logic [31:0] read_data [8],
+                                  output logic error [8]);
+    int waits;
+    @(posedge pclk);
+    for (int k = 0; k < count; k++) begin
+      #(APB_DRIVE_NS);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write[k];
+      apb_paddr = address[k];
+      apb_pwdata = data[k];
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
+      waits = 0;
+      while (!apb_pready && waits <= 64) begin
+        waits++;
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+      end
+      read_data[k] = apb_prdata;
+      error[k] = apb_pslverr;
+      if (waits != 1) begin
+        fail($sformatf("APB access %0d of a back-to-back sequence took %0d wait states", k, waits));
+      end
+      @(posedge pclk);
+    end
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     logic error;
@@ -455,9 +544,14 @@ module dpe_tb;
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     logic error;
+    int resets_before;
+    resets_before = reset_events;
     apb_access(1'b0, address, '0, data, error, 1);
     if (error) begin
       fail($sformatf("APB read of 0x%03h gave apb_pslverr", address));
+    end
+    if (address[11:2] == ADDRESS_STATUS[11:2]) begin
+      check_status_read(data, resets_before);
     end
   endtask
 
@@ -479,11 +573,41 @@ module dpe_tb;
     end
   endtask
 
-  // an access that may meet the end of the register block's reset synchronizer
+  // Accesses back to back, where data holds a write's data or a read's expected value. A
+  // write must be seen by the read in the very next access.
+  task automatic apb_back_to_back_expect(input int count, input logic write [8], input logic [11:0] address [8],
+                                         input logic [31:0] data [8], input logic want_error [8]);
+    logic [31:0] read_data [8];
+    logic error [8];
+    apb_back_to_back(count, write, address, data, read_data, error);
+    for (int k = 0; k < count; k++) begin
+      if (error[k] !== want_error[k]) begin
+        fail($sformatf("back-to-back access %0d to 0x%03h: apb_pslverr %0b", k, address[k], error[k]));
+      end
+      if (!write[k] && !want_error[k] && read_data[k] !== data[k]) begin
+        fail($sformatf("back-to-back access %0d: 0x%03h reads 0x%08h, expected 0x%08h", k, address[k], read_data[k],
+                       data[k]));
+      end
+    end
+  endtask
+
+  // irq is registered, so it follows a register write one pclk edge after the write completes
+  task automatic expect_irq_after_write(input logic want, input string what);
+    if (irq !== !want) begin
+      fail($sformatf("irq %0b at the edge of the write that %s", irq, what));
+    end
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    if (irq !== want) begin
+      fail($sformatf("irq %0b one pclk edge after the write that %s", irq, what));
+    end
+  endtask
+
+  // the first access after presetn rises, with its setup phase after the next pclk edge
   task automatic apb_expect_after_reset(input logic [11:0] address, input logic [31:0] want);
     logic [31:0] data;
     logic error;
-    apb_access(1'b0, address, '0, data, error, 4);
+    apb_access(1'b0, address, '0, data, error, 1);
     if (error || data !== want) begin
       fail($sformatf("first access after reset: 0x%03h reads 0x%08h (apb_pslverr %0b), expected 0x%08h", address,
                      data, error, want));
@@ -509,6 +633,20 @@ module dpe_tb;
     end
     if (settled < 2) begin
       fail($sformatf("the core did not take its configuration: STATUS 0x%08h", status));
+    end
+  endtask
+
+  task automatic wait_send_done();
+    logic [31:0] status;
+    int polls;
+    status = 32'h2;
+    polls = 0;
+    while (status[1] && polls < 200) begin
+      apb_read(ADDRESS_STATUS, status);
+      polls++;
+    end
+    if (status[1]) begin
+      fail("SEND_BUSY did not clear");
     end
   endtask
 
@@ -696,14 +834,149 @@ module dpe_tb;
     apb_expect(ADDRESS_ID, ID_VALUE);
   endtask
 
-  // both resets at their minimum length from power-up
+  // An APB reset that ends 3 ns after the edge e0, with a read of ID whose setup phase starts
+  // after edge setup_edge (-2 holds the access phase through the release). Whatever the
+  // access's start, apb_pready must first be high after e3, the third edge after the rise.
+  task automatic apb_access_at_release(input int setup_edge);
+    logic ready_seen;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    presetn = 1'b0;
+    repeat (APB_RESET_CYCLES - 2) @(posedge pclk);
+    ready_seen = 1'b0;
+    for (int edge_index = -2; edge_index <= 5 && !ready_seen; edge_index++) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      if (apb_pready !== (edge_index == 3)) begin
+        fail($sformatf("access set up after edge %0d of an APB reset's end: apb_pready %0b after edge %0d", setup_edge,
+                       apb_pready, edge_index));
+      end
+      if (apb_pready) begin
+        ready_seen = 1'b1;
+        if (apb_prdata !== ID_VALUE || apb_pslverr) begin
+          fail($sformatf("access set up after edge %0d of an APB reset's end read 0x%08h (apb_pslverr %0b)",
+                         setup_edge, apb_prdata, apb_pslverr));
+        end
+      end
+      if (edge_index == setup_edge) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = ADDRESS_ID;
+      end
+      if (edge_index == setup_edge + 1) begin
+        apb_penable = 1'b1;
+      end
+      if (edge_index == 0) begin
+        #(3.0 - APB_DRIVE_NS);
+        presetn = 1'b1;
+      end
+    end
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic wait_frame_done_then_clear();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    data = '0;
+    while (!data[0] && polls < 20) begin
+      apb_read(ADDRESS_IRQ_STATUS, data);
+      polls++;
+    end
+    if (!data[0]) begin
+      fail("IRQ_STATUS.FRAME_DONE not set after a frame");
+    end
+    apb_write(ADDRESS_IRQ_STATUS, 32'h1);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h0);
+  endtask
+
+  // Clearing writes to IRQ_STATUS, back to back, around the completion of the frame just
+  // delivered, with IRQ_ENABLE set, starting lead pclk edges later. irq shows the edge that set
+  // FRAME_DONE two edges later. The set must happen even where a clearing write completes at
+  // that very edge (met), and FRAME_DONE must read 1 afterwards exactly when no clearing write
+  // completed after the set.
+  localparam int CLEARING_WRITES = 5;
+
+  task automatic clear_around_completion(input longint start_cycle, input int lead, output logic met);
+    logic write [8];
+    logic [11:0] address [8];
+    logic [31:0] data [8];
+    logic [31:0] read_data [8];
+    logic error [8];
+    longint set_cycle;
+    for (int k = 0; k < CLEARING_WRITES; k++) begin
+      write[k] = 1'b1;
+      address[k] = ADDRESS_IRQ_STATUS;
+      data[k] = 32'h1;
+    end
+    clear_cycles.delete();
+    repeat (lead) @(posedge pclk);
+    apb_back_to_back(CLEARING_WRITES, write, address, data, read_data, error);
+    met = 1'b0;
+    if (irq_rise_cycle < start_cycle) begin
+      fail("FRAME_DONE was not set by a frame's completion met by clearing writes");
+      return;
+    end
+    set_cycle = irq_rise_cycle - 2;
+    foreach (clear_cycles[k]) begin
+      met |= clear_cycles[k] == set_cycle;
+    end
+    if (set_cycle >= clear_cycles[$]) begin
+      apb_expect(ADDRESS_IRQ_STATUS, 32'h1);
+      apb_write(ADDRESS_IRQ_STATUS, 32'h1);
+    end else begin
+      apb_expect(ADDRESS_IRQ_STATUS, 32'h0);
+    end
+  endtask
+
+  // A send that meets the start of a frame. FRAME of slot plus one group is sent by an APPLY
+  // write while slot's own FRAME is in the core, and the frame's first position is offered delay
+  // clk cycles after the write. The frame must run wholly with one of the two: with the earlier
+  // it ends after slot's positions, and with the later it runs on through a second copy of them
+  // as its next group, whose outputs repeat slot's because groups share no state.
+  task automatic send_meets_frame_start(input int slot, input int delay, output int outcome);
+    int serial;
+    int done;
+    longint start;
+    configure(slot);
+    apb_write(ADDRESS_FRAME, case_frame[slot] + 32'h0001_0000);
+    done = frames_checked;
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_cycles(delay);
+    queue_frame(slot, serial);
+
+    // the earlier FRAME ends the frame and flushes, which lowers tile_ready
+    start = clk_cycle;
+    while (!(source_slot < 0 && source_queue.size() == 0) && clk_cycle - start < 20000) begin
+      @(negedge clk);
+    end
+    wait_cycles(4);
+    if (tile_ready) begin
+      outcome = 1;
+      queue_frame(slot, serial);
+      wait_frames(done + 2, 40000);
+    end else begin
+      outcome = 0;
+      wait_frames(done + 1, 40000);
+    end
+    expect_quiet(100);
+  endtask
+
+  // both resets at their minimum length from power-up, together
   task automatic power_up();
     #(0.2);
     rst_n = 1'b0;
     presetn = 1'b0;
     fork
       begin
-        #(clk_period_ns * real'(CORE_RESET_CYCLES));
+        // Together with presetn, the core's reset also covers two pclk cycles, so the
+        // register block's request is cleared before the core leaves reset.
+        #((clk_period_ns * real'(CORE_RESET_CYCLES) > 2.0 * PCLK_PERIOD_NS)
+          ? clk_period_ns * real'(CORE_RESET_CYCLES) : 2.0 * PCLK_PERIOD_NS);
         rst_n = 1'b1;
         powered_up = 1'b1;
       end
@@ -792,6 +1065,11 @@ module dpe_tb;
     int first;
     int second;
     int third;
+    int low;
+    int high;
+    int trials;
+    int outcome_low;
+    int outcome_high;
     load_case("frame_a", slot_a);
     load_case("frame_b", slot_b);
     load_case("straps_b", slot_decoy);
@@ -826,6 +1104,34 @@ module dpe_tb;
     set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
     expect_quiet(300);
     expect_frames_counted(3);
+
+    // a send that meets a frame's start, by bisection over the delay from the APPLY write to
+    // the first position: the earliest delay must give the earlier FRAME, the latest the later
+    low = 0;
+    high = 40;
+    trials = 2;
+    send_meets_frame_start(slot_a, low, outcome_low);
+    send_meets_frame_start(slot_a, high, outcome_high);
+    if (outcome_low != 0 || outcome_high != 1) begin
+      fail($sformatf("a send met the frame start with outcomes %0d at delay %0d and %0d at delay %0d", outcome_low,
+                     low, outcome_high, high));
+    end else begin
+      while (high - low > 1) begin
+        int middle;
+        int outcome;
+        middle = (low + high) / 2;
+        send_meets_frame_start(slot_a, middle, outcome);
+        trials++;
+        if (outcome == 0) begin
+          low = middle;
+        end else begin
+          high = middle;
+        end
+      end
+      $display("a send APPLY'd %0d clk cycles before the first position took effect from the next frame, %0d cycles before from the same",
+               low, high);
+    end
+    expect_frames_counted(3 + trials);
   endtask
 
   // test: tile borders, group changes, a flat frame and winners at both ends
@@ -882,6 +1188,12 @@ module dpe_tb;
     apb_expect_after_reset(ADDRESS_FRAME, FRAME_DEFAULT);
     apb_expect(ADDRESS_IRQ_STATUS, 32'h0);
     expect_register_defaults();
+
+    // accesses that meet the end of an APB reset: held through it, set up in the cycle of the
+    // rise, and set up one cycle later
+    apb_access_at_release(-2);
+    apb_access_at_release(0);
+    apb_access_at_release(1);
     wait_frames(1, 40000);
     expect_frames_counted(1);
     configure(slot_r);
@@ -902,8 +1214,10 @@ module dpe_tb;
       wait_frames(done + 1, 40000);
     end
 
-    // core reset alone in mid-traffic, once with the output stalled and the FIFO full
+    // core reset alone in mid-traffic, once with the output stalled and the FIFO full; neither
+    // the frame cut short nor the clear of STATUS.FRAMES sets FRAME_DONE
     for (int step = 0; step < 2; step++) begin
+      wait_frame_done_then_clear();
       done = frames_checked;
       if (step == 0) begin
         set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
@@ -922,10 +1236,34 @@ module dpe_tb;
       apb_read(ADDRESS_STATUS, status);
       queue_frame(slot_a, serial);
       set_traffic(TRAFFIC_RANDOM, TRAFFIC_RANDOM);
+      repeat (20) @(posedge pclk);
+      apb_expect(ADDRESS_IRQ_STATUS, 32'h0);
       wait_frames(done + 1, 40000);
       expect_frames_counted(1);
       apb_expect(ADDRESS_FRAME, case_frame[slot_a]);
     end
+
+    // core reset as a frame ends: the engine counts the frame as tile_ready rises after the
+    // flush, and the reset follows before the count can reach STATUS, so FRAME_DONE may or may
+    // not be set; the next frame must run as usual
+    set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
+    wait_frame_done_then_clear();
+    done = frames_checked;
+    queue_frame(slot_a, serial);
+    wait_frames(done + 1, 40000);
+    while (!tile_ready) begin
+      @(negedge clk);
+    end
+    wait_cycles(random_below(3));
+    pulse_core_reset(CORE_RESET_CYCLES);
+    apb_read(ADDRESS_IRQ_STATUS, status);
+    $display("core reset as a frame ended: IRQ_STATUS 0x%08h", status);
+    apb_write(ADDRESS_IRQ_STATUS, 32'h1);
+    wait_configured();
+    apb_expect(ADDRESS_STATUS, 32'h0000_0001);
+    queue_frame(slot_a, serial);
+    wait_frames(done + 2, 40000);
+    expect_frames_counted(1);
 
     // core reset with a frame queued during it, which starts once the configuration is back
     done = frames_checked;
@@ -967,6 +1305,7 @@ module dpe_tb;
     int serial;
     int done;
     int span;
+    int met_count;
     longint start;
     logic [31:0] status;
     load_case("frame_a", slots[0]);
@@ -990,20 +1329,34 @@ module dpe_tb;
     $display("sweeping the core reset over %0d clk cycles after the APPLY write", span);
     wait_configured();
 
+    // each frame's completion also meets clearing writes to IRQ_STATUS
+    apb_write(ADDRESS_IRQ_STATUS, 32'h1);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
+    met_count = 0;
+
     set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
     for (int step = 0; step < span; step++) begin
       int slot;
+      longint start_cycle;
+      logic met;
       slot = slots[step % 2];
       done = frames_checked;
+      start_cycle = pclk_cycle;
       write_configuration(slot);
       #(0.1 + clk_period_ns * real'(step));
       pulse_core_reset_with_frame(CORE_RESET_CYCLES, slot);
       apb_read(ADDRESS_STATUS, status);
       wait_frames(done + 1, 20000);
+      clear_around_completion(start_cycle, step % 3, met);
+      met_count += int'(met);
       if (failures > 0) begin
         $display("sweep step %0d failed", step);
         break;
       end
+    end
+    $display("a clearing write completed at the edge that set FRAME_DONE in %0d of %0d frames", met_count, span);
+    if (met_count == 0 && failures == 0) begin
+      fail("no clearing write met the set of FRAME_DONE");
     end
     expect_quiet(300);
     wait_configured();
@@ -1081,11 +1434,40 @@ module dpe_tb;
     apb_expect(ADDRESS_PENALTY, 32'h0001_2003);
     apb_expect(ADDRESS_IRQ_ENABLE, 32'h0);
 
-    // frame completion, FRAME_DONE and irq
+    // accesses back to back on one address
+    begin
+      logic write [8];
+      logic [11:0] address [8];
+      logic [31:0] data [8];
+      logic want_error [8];
+      write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+      address = '{ADDRESS_FRAME, ADDRESS_FRAME, ADDRESS_FRAME, ADDRESS_FRAME, ADDRESS_PENALTY, ADDRESS_PENALTY,
+                  ADDRESS_PENALTY, ADDRESS_IRQ_ENABLE};
+      data = '{32'h0003_0010, 32'h0003_0010, 32'h0001_0005, 32'h0003_0010, 32'h0001_2003, 32'h0004_0506,
+               32'h0004_0506, 32'h0000_0001};
+      want_error = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      apb_back_to_back_expect(8, write, address, data, want_error);
+      write = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+      address = '{ADDRESS_IRQ_ENABLE, ADDRESS_IRQ_ENABLE, ADDRESS_IRQ_ENABLE, ADDRESS_FRAME, ADDRESS_PENALTY,
+                  ADDRESS_FRAME, ADDRESS_PENALTY, ADDRESS_STATUS};
+      data = '{32'h0000_0001, 32'h0000_0000, 32'h0000_0000, 32'h0002_000C, 32'h0001_2003, 32'h0002_000C,
+               32'h0001_2003, 32'h0000_0001};
+      want_error = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      apb_back_to_back_expect(8, write, address, data, want_error);
+    end
+
+    // frame completion, FRAME_DONE and irq, with a write and no APPLY while the frame runs
     apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
     configure(slot_a);
     set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
     queue_frame(slot_a, serial);
+    wait_started(serial, 4000);
+    apb_write(ADDRESS_FRAME, case_frame[slot_b]);
+    apb_write(ADDRESS_PENALTY, case_penalty[slot_b]);
+    apb_expect(ADDRESS_FRAME, case_frame[slot_b]);
+    apb_expect(ADDRESS_PENALTY, case_penalty[slot_b]);
+    apb_write(ADDRESS_FRAME, case_frame[slot_a]);
+    apb_write(ADDRESS_PENALTY, case_penalty[slot_a]);
     wait_frames(1, 40000);
     polls = 0;
     while (!irq && polls < 100) begin
@@ -1097,28 +1479,25 @@ module dpe_tb;
       fail("irq did not rise after a frame");
     end
     apb_expect(ADDRESS_STATUS, 32'h0001_0001);
-    apb_expect(ADDRESS_IRQ_STATUS, 32'h1);
-    apb_write(ADDRESS_IRQ_STATUS, 32'h0);
-    apb_expect(ADDRESS_IRQ_STATUS, 32'h1);
-    apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
-    repeat (2) @(posedge pclk);
-    #(APB_DRIVE_NS);
-    if (irq) begin
-      fail("irq high with IRQ_ENABLE clear");
+    begin
+      logic write [8];
+      logic [11:0] address [8];
+      logic [31:0] data [8];
+      logic want_error [8];
+      write = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      address = '{ADDRESS_IRQ_STATUS, ADDRESS_IRQ_STATUS, ADDRESS_IRQ_STATUS, ADDRESS_ID, ADDRESS_ID, ADDRESS_ID,
+                  ADDRESS_ID, ADDRESS_ID};
+      data = '{32'h1, 32'h0, 32'h1, ID_VALUE, ID_VALUE, ID_VALUE, ID_VALUE, ID_VALUE};
+      want_error = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      apb_back_to_back_expect(3, write, address, data, want_error);
     end
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    expect_irq_after_write(1'b0, "cleared IRQ_ENABLE");
     apb_expect(ADDRESS_IRQ_STATUS, 32'h1);
     apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
-    repeat (2) @(posedge pclk);
-    #(APB_DRIVE_NS);
-    if (!irq) begin
-      fail("irq low with FRAME_DONE and IRQ_ENABLE set");
-    end
+    expect_irq_after_write(1'b1, "set IRQ_ENABLE with FRAME_DONE set");
     apb_write(ADDRESS_IRQ_STATUS, 32'h1);
-    repeat (2) @(posedge pclk);
-    #(APB_DRIVE_NS);
-    if (irq) begin
-      fail("irq high after FRAME_DONE was cleared");
-    end
+    expect_irq_after_write(1'b0, "cleared FRAME_DONE");
     apb_expect(ADDRESS_IRQ_STATUS, 32'h0);
 
     // a long core reset: registers kept, STATUS shows the core away, a send waits for it
@@ -1143,6 +1522,7 @@ module dpe_tb;
     apb_read(ADDRESS_STATUS, status);
     wait_configured();
     apb_expect(ADDRESS_STATUS, 32'h0000_0001);
+    apb_expect(ADDRESS_IRQ_STATUS, 32'h0);
     apb_write(ADDRESS_IRQ_STATUS, 32'h1);
     done = frames_checked;
     queue_frame(slot_a, serial);
@@ -1194,6 +1574,34 @@ module dpe_tb;
     wait_frames(done + 1, 40000);
     expect_quiet(300);
     expect_frames_counted(2);
+
+    // test_mode in operation opens every clock gate, so the stream is undefined until a core
+    // reset, which alone restores the core; the register block keeps its values. It is raised
+    // during a full output stall, because with advances the pipeline's extra steps trip the
+    // previous-row store's access assertion in the RTL.
+    set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
+    done = frames_checked;
+    queue_frame(slot_a, serial);
+    wait_cycles(3000 + random_below(2000));
+    sink_mode = TRAFFIC_OFF;
+    wait_cycles(40 + random_below(100));
+    expect_full_stall();
+    outputs_undefined = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(100 + random_below(200));
+    test_mode = 1'b0;
+    wait_cycles(20);
+    wait_clk_phase();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    outputs_undefined = 1'b0;
+    sink_mode = TRAFFIC_RANDOM;
+    apb_expect(ADDRESS_FRAME, case_frame[slot_a]);
+    apb_expect(ADDRESS_PENALTY, case_penalty[slot_a]);
+    queue_frame(slot_a, serial);
+    wait_frames(done + 1, 40000);
+    set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
+    expect_quiet(300);
+    expect_frames_counted(1);
   endtask
 
   // test: the configuration crossing with a core clock slower than pclk
@@ -1203,6 +1611,9 @@ module dpe_tb;
     int slot_a;
     int slot_b;
     int serial;
+    longint start;
+    longint single;
+    longint triple;
     logic [31:0] status;
     load_case("frame_a", slot_a);
     load_case("frame_b", slot_b);
@@ -1230,6 +1641,51 @@ module dpe_tb;
     wait_frames(2, 40000);
     expect_quiet(300);
     expect_frames_counted(2);
+
+    // Three APPLY writes inside one transfer give one further send, so SEND_BUSY stays set
+    // for about two transfers: one send alone is timed first.
+    start = pclk_cycle;
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_send_done();
+    single = pclk_cycle - start;
+    start = pclk_cycle;
+    apb_write(ADDRESS_CTRL, 32'h1);
+    apb_write(ADDRESS_CTRL, 32'h1);
+    apb_write(ADDRESS_CTRL, 32'h1);
+    wait_send_done();
+    triple = pclk_cycle - start;
+    $display("SEND_BUSY cleared %0d pclk cycles after one APPLY and %0d after three", single, triple);
+    if (2 * triple < 3 * single || 2 * triple > 5 * single) begin
+      fail($sformatf("three APPLY writes in one transfer kept SEND_BUSY %0d pclk cycles, one alone %0d", triple,
+                     single));
+    end
+  endtask
+
+  // test: an APB reset alone after the core has counted a frame. The registers return to their
+  // defaults and FRAME_DONE, which only a frame's completion sets, must stay clear while
+  // STATUS.FRAMES comes back to the core's count. The design fails this run (see the
+  // interface document), so it is not among the sign-off runs.
+  task automatic test_apb_reset_status();
+    int slot_a;
+    int serial;
+    logic [31:0] data;
+    load_case("frame_a", slot_a);
+    configure(slot_a);
+    set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
+    queue_frame(slot_a, serial);
+    wait_frames(1, 40000);
+    expect_frames_counted(1);
+    wait_frame_done_then_clear();
+    pulse_apb_reset(APB_RESET_CYCLES);
+    apb_expect_after_reset(ADDRESS_IRQ_STATUS, 32'h0);
+    for (int k = 0; k < 8; k++) begin
+      apb_read(ADDRESS_IRQ_STATUS, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("IRQ_STATUS reads 0x%08h after an APB reset alone, with no frame completed", data));
+        break;
+      end
+    end
+    expect_frames_counted(1);
   endtask
 
   // watchdog
@@ -1270,6 +1726,7 @@ module dpe_tb;
       "reset_sweep": test_reset_sweep();
       "registers": test_registers();
       "crossing": test_crossing();
+      "apb_reset_status": test_apb_reset_status();
       default: fail({"unknown test ", test_name});
     endcase
 
