@@ -25,13 +25,13 @@ First review
      - serious
      - Vertical costs and ``gy`` are delayed 16 advances, four columns of
        the same tile.
-     - bench run ``texture``: textured frames against the model.
+     - bench run ``straps``: textured frames against the model.
    * - R2
      - With three advances from a store read to the write, the up-left
        strap reads its own row's ``L(x-1)``.
      - medium
      - Read-to-write spacing is odd and at least five (seven in the RTL).
-     - RTL assertion on the bank spacing; bench run ``texture`` with
+     - RTL assertion on the bank spacing; bench run ``straps`` with
        vertical structure against the model.
    * - R3
      - ``adv`` = 1,1,0,1,1 seen one cycle late in the partition makes the
