@@ -55,8 +55,9 @@ proc row_orient_at {block y} {
 # The nets inside a chain are a few microns long, too short for the router
 # to lift to the clock layers, and the last one feeds a leaf. Each chain is
 # placed abutting, in signal order, on its load's row and ending at the
-# load, so that every net inside it stays within pin access. Chain and load
-# are fixed, and the legalizer moves the cells under them.
+# load, clear of taps and other fixed cells, so that every net inside it
+# stays within pin access. Chain and load are fixed, and the legalizer
+# moves the cells under them.
 proc pack_clock_chains {block} {
   set members [dict create]
   foreach inst [$block getInsts] {
@@ -95,6 +96,23 @@ proc pack_clock_chains {block} {
     lappend chains [list $load $chain]
   }
 
+  # cells that stay where they are: taps, macros and fixed cells
+  set moving [dict create]
+  foreach entry $chains {
+    lassign $entry load chain
+    dict set moving [$load getName] 1
+    foreach inst $chain {
+      dict set moving [$inst getName] 1
+    }
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![dict exists $moving [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
@@ -107,6 +125,14 @@ proc pack_clock_chains {block} {
     }
     set load_width [[$load getMaster] getWidth]
     lassign [$load getLocation] load_x load_y
+    set window [ord::microns_to_dbu 30.0]
+    set near {}
+    foreach box $fixed {
+      lassign $box x0 y0 x1 y1
+      if {$x1 > $load_x - $window && $x0 < $load_x + $window && $y1 > $load_y - $window && $y0 < $load_y + $window} {
+        lappend near $box
+      }
+    }
     set placed 0
     foreach rows {0 1 -1 2 -2 3 -3 4 -4} {
       foreach sites {0 -4 4 -8 8 -12 12 -16 16 -24 24} {
@@ -114,7 +140,7 @@ proc pack_clock_chains {block} {
         set y [expr {$load_y + $rows * $row_height}]
         set orient [row_orient_at $block $y]
         set box [list [expr {$x - $chain_width}] $y [expr {$x + $load_width}] [expr {$y + $row_height}]]
-        if {$orient eq "" || [overlaps_any $box $held]} {
+        if {$orient eq "" || [overlaps_any $box $held] || [overlaps_any $box $near]} {
           continue
         }
         $load setOrient $orient
