@@ -153,3 +153,27 @@ clocks and estimated wires.
      - 20,007 / 38,834
      - 114.048 x 112.32 / 345.168 x 233.496
      - `c2-clean <c2-clean.rst>`_
+   * - p15-first
+     - 6e55d77
+     - dpe_path
+     - routed, GDS, signoff run (trunk report FAIL: see record)
+     - +86.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - see record
+     - 108.864 x 120.96
+     - `p15-first <p15-first.rst>`_
+   * - p15-route
+     - 3b44365 (flow); bench 7c3c90b
+     - dpe_path
+     - routed, GDS, signoff run (SIGNOFF PASS)
+     - +95.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 20,417 (+6 macros)
+     - 108.864 x 120.96
+     - `p15-route <p15-route.rst>`_
