@@ -151,3 +151,84 @@ Second review
      - ``make path-filled-check`` on the routed partition (every open
        track filled, M7 at half density, both grounded): setup
        +109.2 ps, no slew miss; run ``p14-route``.
+
+Closure
+-------
+
+The last findings came from the closure of both levels after their
+first sign-off (run c2-clean), each with the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top's clock trunk had 219.8 um in 75 segments below M6 (run
+       c2-clean). The repairs after global route moved 43 cells at the
+       hub and the router took their nets again below M6 (run
+       t14-gridroute: ``clock_trunk`` guided on M1 to M5 only); nets into
+       a gate's CLK pin are leaves for the router; and the short nets
+       inside a delay chain got guides on M4 even where they drive a
+       buffer (run p15-first, in the partition).
+     - medium
+     - Each gate on the hub gets a driver of its own, every delay chain
+       is packed abutting against its gate or tap, clear of taps and
+       fixed cells, and the clock network is fixed once the tree is
+       final.
+     - trunk report at both levels; runs p15-route and t15-route.
+   * - C2
+     - The top was 1.48:1 against about 1.3:1, and the partition held
+       55.5% against 53% (run c2-clean).
+     - medium
+     - The partition is 108.864 x 120.96 um and the spine 103.68 um,
+       which makes the top 329.616 x 250.776 um (1.31:1), under both
+       die-area goals.
+     - floorplan figures (53% and 52% within 1.5 points, the top 1.25:1
+       to 1.35:1); runs p15-route and t15-route.
+   * - C3
+     - The top's tree step inserted thousands of hold buffers, and its
+       branches at the hub spread by 56 ps in mean latency, and the line-buffer
+       stage branch by 114 ps inside itself (run t14-gridroute).
+     - medium
+     - Gate drivers and packed chains balance the branches' means to
+       within 21 ps (the line-buffer stage branch still spreads by
+       56 ps inside itself); the hold buffers mostly serve shift paths between flops of
+       different sections, and 16 of 2,302 chains end on partition
+       inputs, which the copies' clock-pin hold uncertainty governs.
+       Stitching the chains by section is the next step and is open.
+     - ``make top-clock-groups``, ``scripts/report_hold_buffers.py``; run
+       t15-route.
+   * - C4
+     - Nine mutants survive at the two levels (valid bits behind the
+       store's dummy positions, a limit bit that path costs never reach,
+       the reset synchronizer's first stage, tile tags in reset).
+     - low
+     - No port behaviour fixed by the interface specification can tell
+       them apart; the bench's notes give the reason for each.
+     - mutant runs at both levels; the specification's bench notes.
+   * - C5
+     - A power-up with both resets at their minimum length from a random
+       state raised ``tile_ready`` 4.3 ns after the core's release,
+       before any configuration had been sent: the register block's
+       request flop is cleared only at the first ``pclk`` edge, after an
+       8-cycle core reset has ended.
+     - serious
+     - When both resets start together, the core's reset also covers
+       2 ``pclk`` cycles (specification, Resets; integration notes).
+     - bench check on ``tile_ready`` after every core release; gate-level
+       runs from seeds and the all-ones state at both levels.
+   * - C6
+     - An APB reset alone, after the core has counted frames, sets
+       IRQ_STATUS.FRAME_DONE although no frame completed: FRAMES returns
+       from 0 to the core's count, which the register block counts as a
+       completion.
+     - low
+     - Open. The RTL is frozen and the interface document keeps the
+       stated behaviour.
+     - bench run ``apb_reset_status``, which fails and stays outside the
+       sign-off set as a listed miss.

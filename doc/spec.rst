@@ -545,6 +545,66 @@ The partition figures are those of run p14-signoff and the top's those
 of run t14-route. The outlines were reshaped after the freeze (see
 Floorplan), with the RTL unchanged.
 
+Placed cells by class
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cell_classes.py`` sorts the cells of a final database into
+classes by the names and cell types that synthesis and the flow give
+them, and fails on any cell that fits no class. Placed cells are the
+standard cells less taps, fill and decap, as in the sign-off figure
+``placed_cells``, and macros are counted apart. The counts are those of
+the final layouts of runs p15-route and t15-route.
+
+=====================  ====================  ===========  ==========
+class                  ``dpe_path`` (each)   ``dpe_top``  all levels
+=====================  ====================  ===========  ==========
+synthesized logic      14,170                25,012       81,692
+tie cells              48                    113          305
+clock tree             719                   1,973        4,849
+hold buffers           2,068                 4,698        12,970
+repeaters              3,081                 6,270        18,594
+port buffers           331                   114          1,438
+gate clones            0                     1            1
+scan lockup latches    0                     16           16
+placed cells           20,417                38,197       119,865
+estimate               20,000                16,000       96,000
+tap cells              1,924                 8,180        15,876
+macros                 6                     14           38
+=====================  ====================  ===========  ==========
+
+The clock tree holds the trunk, tap, gate-driver and delay buffers of
+the project's tree scripts, the tree builder's buffers and dummy loads,
+and the repeaters that the tree step puts on clock nets. Repeaters are
+the buffers of the placer's timing repair, of the slew and capacitance
+repair and of the top's port nets, and port buffers are the flow's
+input and output buffers. Hold buffers are the repair's ``BUFx2``
+cells. At the top most of them sit on shift paths from one section's
+flops to the next section's scan inputs (2,037 of the 2,302 chains that
+the tree step inserted start at a register, and 1,675 of their loads
+are scan inputs, run t15-route).
+
+A partition comes within 2.1% of its estimate. The top has 2.4 times
+its 16,000: its synthesized logic alone is 25,012 cells, because the
+vertical delay, the matching lanes and the return side are larger than
+the plan assumed, and the layout adds 13,185 cells, most of them
+repeaters and hold buffers. In all the design places 119,865 cells,
+24.9% over 96,000.
+
+The count of 14 candidates was set at trial synthesis, the point at
+which the requirements fix it, where a generic synthesis of the whole
+design came nearest 96,000 (see Sizing). The final layouts say
+otherwise. The RTL at 16 and at 14 candidates differs in
+``CANDIDATES`` alone, so the two syntheses give the cells of one
+candidate: 1,011.5 in a partition (17,012 to 14,989) and 1,551.5 at the
+top (28,961 to 25,858). Scaled from the layouts above, 12 candidates
+would place about 104,000 to 109,000 cells, the lower figure if the
+cells that the layout adds shrink with the synthesized ones, the higher
+if they stay, so 12 candidates would now come nearer 96,000 than 14.
+The count stays 14 because the RTL is frozen at it and every level is
+closed at it, and 12 candidates would narrow the disparity range from
+-3.5 to +3.0 positions to -3.0 to +2.5. This is recorded as a finding
+against the sizing rule, not a miss of a limit.
+
 Timing plan
 -----------
 

@@ -177,3 +177,15 @@ clocks and estimated wires.
      - 20,417 (+6 macros)
      - 108.864 x 120.96
      - `p15-route <p15-route.rst>`_
+   * - t15-route
+     - 3b44365 and 45c77d0 (flow)
+     - dpe_top
+     - routed, GDS, signoff run (SIGNOFF PASS; trunk report FAIL)
+     - +17.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 38,197 (+14 macros, 4 partitions)
+     - 329.616 x 250.776
+     - `t15-route <t15-route.rst>`_
