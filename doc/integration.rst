@@ -10,10 +10,9 @@ through its hierarchy and for engineering changes. Ports and registers
 are specified in the interface document, and the algorithm, the resets
 and the clocking in the specification.
 
-Every measured figure in these notes names the run that made it.
-``RUN-TBD`` stands for the run of the layouts of the outline below,
-which replaced the outline of the earlier runs; no figure of those runs
-is given here as current.
+Every measured figure in these notes names the run that made it: run
+p15-route for the partition and run t15-route for the top, the layouts
+of the outline below.
 
 Outline
 -------
@@ -122,19 +121,20 @@ The static drop limit of 2% per rail is shared out between the levels:
 ==================================  ==========  ============================
 share                               limit       measured
 ==================================  ==========  ============================
-inside a partition                  0.5%        RUN-TBD
-top, partitions as loads            1.5%        RUN-TBD
-stacked, at the M9 feed points      2.0%        RUN-TBD
+inside a partition                  0.5%        0.460% (p15-route)
+top, partitions as loads            1.5%        1.029% (t15-route)
+stacked, at the M9 feed points      2.0%        1.49% (t15-route)
 ==================================  ==========  ============================
 
 The block's levels take the whole 2%, measured from the feed points
 with an ideal supply there. Any drop in the chip's grid ahead of the
 feed points is therefore the chip's, outside the block's budget; the
 headroom that the block leaves unused at the feed points is
-2% less the stacked figure of run RUN-TBD. The analysis runs at the
+0.51 points (run t15-route). The analysis runs at the
 typical corner (0.7 V), with the activity of the bench's sustained
-workload and 1.2 mW on every macro. The block draws RUN-TBD mW in that
-workload (run RUN-TBD).
+workload and 1.2 mW on every macro. The block draws 229.7 mW in that
+workload (run t15-route), an estimate, because the macros' share rests
+on their typical-only view.
 
 Clocks and resets
 -----------------
@@ -153,8 +153,9 @@ presetn    .          west edge, M4         APB reset, active low, asynchronous 
 The two clocks have no phase relation. The block builds its own trees
 from each clock pin, with a limit of 50 ps on every clock slew at the
 slow corner. The mean insertion delay from the ``clk`` pin to the top's
-registers is RUN-TBD ps at the slow corner (run RUN-TBD), and the
-partitions' registers sit within RUN-TBD ps of it.
+registers is 462.7 ps at the slow corner, and any two registers of
+the block, partitions included, lie within 109.6 ps of each other
+(sign-off, run t15-route).
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock (``u_core_reset_sync``,
@@ -265,7 +266,9 @@ left, whatever the skew between the trees. The scan flops have an
 inverted output only, so a chain of odd length delivers its input
 inverted. The synchronizers and the asynchronous-reset flops behind
 them are in no chain. The flow writes each level's chain list with its
-netlist; the lengths of the delivered layout are those of run RUN-TBD.
+netlist; the lengths of the delivered layout are those of runs
+p15-route (741 and 742 flops) and t15-route (1,166 to 1,168 flops
+through each partition chain, and 143 in the APB chain).
 
 Constraints and the grade profile
 ---------------------------------
@@ -350,15 +353,16 @@ share of the static drop, which assumes 1.2 mW on every active macro.
 Open items
 ----------
 
-* The layouts of this outline and their sign-off verdicts are those of
-  run RUN-TBD; until that run, every measured figure above stays open.
-* Top outline aspect, a project target of about 1.3:1 (an open row of
-  the sign-off list): this outline gives 1.31:1 by its settings, and the
-  measured figure is that of run RUN-TBD.
-* Clock trunk at the top, an open row of the sign-off list: segments
-  of the top's trunk lie below M6 outside pin access (RUN-TBD um in
-  RUN-TBD segments, run RUN-TBD), mostly the short nets between the
-  delay buffers at the hub.
+* Both levels read SIGNOFF PASS on the layouts of runs p15-route and
+  t15-route. The clean ``make signoff`` from a fresh clone, which would
+  confirm that record, has not been run on this commit.
+* Clock trunk at the top, the one open row of the sign-off list:
+  20.2 um of the top's trunk lie below M6 outside pin access in 6
+  segments (run t15-route), 15.4 um of them on the net from a clock
+  repeater to the pin driver of ``u_path_upright``.
+* An APB reset alone sets IRQ_STATUS.FRAME_DONE although no frame
+  completed (bench run ``apb_reset_status``, which fails). Software
+  should clear the bit after an APB reset.
 * The hand-off has no abstract and no Liberty view of ``dpe_top``. The
   chip takes the outline, pins and blockages from the GDS and times the
   block from its netlist and parasitics.

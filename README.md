@@ -10,46 +10,74 @@ cycle at 1.0 GHz. It is built on ASAP7 for the automotive Grade 2
 profile as a top level (`dpe_top`, 14 line-buffer macros) and four
 identical hardened path partitions (`dpe_path`, six macros each).
 
-![dpe_top routed](runs/dpe_top_final.png)
+![dpe_top overview](runs/dpe_top_overview.png)
 
-The routed top (run c2-clean): the four partitions with their routed
-layouts, the spine with a line-buffer bank at each end, the channel
-between the west partitions.
+The routed top of run t15-route, 329.616 x 250.776 um: the four partitions
+(blue) in their orientations, the 14 line-buffer macros (orange) in a
+bank at each end of the spine, and the top's placed cells as a density
+(green), most of them in the middle band level with the channel.
 
-**Both levels read SIGNOFF PASS** (run c2-clean): one clean
-`make signoff` of commit 4fc312b built both levels from RTL to GDS and
-signed them off; the first verdicts failed on configuration alone
-(pending rows that no longer failed, an unlisted crossing for the chain
-inputs, the empty record), and `signoff run --record` on the same build
-with the configuration of commit d0930a1 passed at both levels. Two of
-the project's own checks miss at the top and stand in
-`signoff/pending`: the outline aspect (1.48:1 against about 1.3:1) and
-the clock trunk, which has 219.8 um in 75 segments below M6.
+**Both levels read SIGNOFF PASS** on the build of runs p15-route and
+t15-route (flow of commit 45c77d0, bench of commit 7c3c90b):
+`signoff run --record` passed 28 checks at the partition and 29 at the
+top, and runs/signoff.csv holds that record. The project's own checks
+pass at both levels except the top's clock-trunk report, which still
+has 20.2 um in 6 segments below M6 and stands in `signoff/pending`.
+**The block is therefore not signed off as a whole.** The clean
+`make signoff` from a fresh clone of this commit, which would confirm
+the record, has not been run yet.
 
 ## Targets and measured results
 
+Figures of run t15-route, commit 45c77d0 (flow) with the record of commit 4129b0e, unless the row names another.
+
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +119.8 ps, hold +8.15 ps (FF); top setup +22.9 ps, hold +4.6 ps; flat across the levels setup +22.9 ps, hold +4.6 ps | c2-clean |
+| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +17.1 ps, hold +2.3 ps; flat across the levels setup +17.1 ps, hold +2.3 ps | p15-route, t15-route |
 | throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
-| placed cells, all levels | about 96,000 | 118,862 (4 x 20,007 + 38,834) | c2-clean |
+| placed cells, all levels | about 96,000 | 119,865 (4 x 20,417 + 38,197) | p15-route, t15-route |
 | macros | 38 | 38 | RTL |
-| partition utilization | 53% | 55.5% final | own check, c2-clean |
-| top utilization (own cells and macros over die less partitions) | 52% | 53.8% final | own check, c2-clean |
-| top aspect | about 1.3:1 | 1.48:1, missed | own check, c2-clean |
-| SLVT share | at most 35% a level | 16.6% partition, 5.0% top | own check, c2-clean |
-| partition channel | at most 12 um | 8.856 um | own check, c2-clean |
-| max transition 80 ps data | met | met at both levels | c2-clean |
-| clock slew 50 ps | met | partition 37.3 ps, top 44.8 ps at most | own check, c2-clean |
-| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.452%, top 1.145%, 1.60% stacked | c2-clean |
-| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | c2-clean |
-| clock trunk on M5-M6 / M6-M7 | no segment below | partition 44.1 um, none below; top 492.6 um on M6-M7 and 219.8 um below, missed | own check, c2-clean |
-| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, c2-clean |
-| coverage, mutants | 90%; 26/30 and 14/20 | pass at both levels | c2-clean |
+| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | p15-route, t15-route |
+| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, p15-route |
+| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, t15-route |
+| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check |
+| partition channel | at most 12 um | 8.856 um | own check, t15-route |
+| max transition 80 ps data | met | met at both levels (77.8 ps worst, top) | p15-route, t15-route |
+| clock slew 50 ps | met | partition 47.9 ps, top 45.4 ps at most | own check |
+| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | p15-route, t15-route |
+| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | p15-route, t15-route |
+| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, none below; top 455.5 um on M6-M7 and 20.2 um in 6 segments below, missed | own check |
+| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | p15-route, t15-route |
 
 Timing of paths that touch the line-buffer and store macros, and the
 macros' share of power and drop, rest on a typical-only macro view
 scaled by the grade script, and are estimates.
+
+## Closed and open
+
+Closed in this round: the top's outline (1.48:1 to 1.314:1, both
+utilizations within 1.5 points, both die-area goals met), the trunk's
+causes at the hub (cells moved after global routing, nets into gate
+pins, scattered delay chains), a power-up reset case that the new bench
+check found (the specification's minimum core reset now covers two
+`pclk` cycles when both resets start together), and the interface's
+collision cases with a check each.
+
+Open:
+
+- the top's clock-trunk report, 20.2 um below M6 (run t15-route), in
+  `signoff/pending`;
+- the clean `make signoff` of this commit and the release run with
+  `make handoff` and `signoff run --release`;
+- an APB reset alone sets IRQ_STATUS.FRAME_DONE (bench run
+  `apb_reset_status` fails and stays outside the sign-off set);
+- the top's hold buffers (4,698 final) mostly serve shift paths across
+  clock sections, and two branches of the tree spread by 56 and 77 ps
+  inside themselves;
+- the partition's drop margin is thin (0.460% of 0.5%), and 12
+  candidates would now come nearer the 96,000-cell estimate than 14
+  (specification, Placed cells by class).
 
 ## RTL freeze
 
@@ -57,12 +85,12 @@ The RTL is frozen at commit 26abc3c; a later change to `rtl/` needs a
 reason from a report, a review or a failing test, named in its commit.
 One has been made since: commit 4fc312b arms the store's access
 assertions after the first cycle in reset, for the gate-level runs from
-the all-ones start state that failed in run t14-route. At the freeze a partition has 14,989 synthesized and
-20,262 placed cells (2,861.7 um² of standard cells, six macros of
-4,213.4 um², 114.048 x 112.32 um), and the top 25,858 synthesized and
-38,831 placed cells (5,741.1 um², 14 macros and four partitions,
-345.168 x 233.496 um). The specification's RTL freeze section has the
-table.
+the all-ones start state that failed in run t14-route. At the freeze a
+partition has 14,989 synthesized and 20,262 placed cells (2,861.7 um²
+of standard cells, six macros of 4,213.4 um²), and the top 25,858
+synthesized and 38,831 placed cells (5,741.1 um², 14 macros and four
+partitions). The outlines were reshaped after the freeze, with the RTL
+unchanged. The specification's RTL freeze section has the table.
 
 ## Using it
 
@@ -85,8 +113,14 @@ Other targets: `make path-final` and `make top-final` build the
 layouts to GDS (`path-views` writes the partition's abstract and its
 Liberty views, one corner a session, which the top reads), and
 `make signoff` rebuilds every level and runs `signoff` and the
-project's own checks (`make check-own`). `make top-timing TOP_STAGE=5_1_grt`
-reports a stage's setup under the functional constraints.
+project's own checks (`make check-own`). `make handoff` builds the
+hand-off views of both levels from the routed databases into
+`build/handoff/` and reads each one back (see `doc/handoff.rst` and the
+integration notes). `make top-timing TOP_STAGE=5_1_grt` reports a
+stage's setup under the functional constraints, `make top-clock-groups
+TOP_STAGE=4_cts` the clock arrival by hub branch, and `make
+top-overview` and `make path-overview` draw the pictures of partitions,
+macros and placed cells.
 
 The own checks stand beside `signoff`, which they do not repeat: scan
 shift through every chain, a four-state run, flat timing across the
@@ -105,7 +139,7 @@ IR split). Each is a script under `scripts/checks/`, tested in
 | `tb/`, `tests/` | the bench, the cases it reads, and pytest tests |
 | `constraints/` | the grade script and one SDC per level and mode |
 | `flow/` | flow settings and hook scripts by level |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each decisive run |
