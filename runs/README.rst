@@ -189,3 +189,15 @@ clocks and estimated wires.
      - 38,197 (+14 macros, 4 partitions)
      - 329.616 x 250.776
      - `t15-route <t15-route.rst>`_
+   * - h15-handoff
+     - af9654b
+     - both
+     - make handoff on the recorded build, every view read back
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `h15-handoff <h15-handoff.rst>`_
