@@ -51,7 +51,13 @@ driver of ``u_path_upright``. Both cells were fixed before global
 routing and never moved, and the net carries the clock mark and drives
 a buffer, yet the global router gave it six guides on M5. The hub's
 4.8 um are escapes from the taps' pins in the crowd of fixed clock
-cells there. The first cause is not understood, so the item stays in
+cells there. A global route of the tree step's database in a scratch session, with
+the libraries and constraints loaded (1,303 clock nets found) and the
+flow's layer settings, gave the same guides: six on M5 for
+``net17717`` and none above M5 for ``clock_hub``. So the router's
+clock layers are not binding on these nets from the first pass on, and
+the repairs after global routing are not the cause here. Why the
+router treats them so is not understood, so the item stays in
 ``signoff/pending``. Routing these few nets by hand on M6 and M7 in an
 ECO stage is the next step.
 
