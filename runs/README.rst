@@ -201,3 +201,15 @@ clocks and estimated wires.
      - .
      - .
      - `h15-handoff <h15-handoff.rst>`_
+   * - r15-release
+     - 92a507b
+     - both
+     - signoff run --release on the recorded build (SIGNOFF PASS at both levels; not a fresh clone)
+     - +95.0 / +17.1
+     - 0
+     - +7.9 / +2.3
+     - 0
+     - 0
+     - 20,417 / 38,197
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `r15-release <r15-release.rst>`_

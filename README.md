@@ -23,9 +23,10 @@ t15-route (flow of commit 45c77d0, bench of commit 7c3c90b):
 top, and runs/signoff.csv holds that record. The project's own checks
 pass at both levels except the top's clock-trunk report, which still
 has 20.2 um in 6 segments below M6 and stands in `signoff/pending`.
-**The block is therefore not signed off as a whole.** The clean
-`make signoff` from a fresh clone of this commit, which would confirm
-the record, has not been run yet.
+`signoff run --release` on the same build passes at both levels too
+(run r15-release). **The block is therefore not signed off as a
+whole.** The clean `make signoff` from a fresh clone, which would
+confirm the record, and the release run have not been made yet.
 
 ## Targets and measured results
 
