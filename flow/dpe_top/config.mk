@@ -111,5 +111,9 @@ export PARTITION_LATENCY_POINT = 0.5
 # global route: slew repair at the routed estimate, then hold
 export POST_GLOBAL_ROUTE_TCL = $(DPE_TOP_FLOW)/global_route_repair.tcl
 
+# ahead of detailed routing: trunk nets that the global router took below
+# the clock layers get guides on M6-M7
+export PRE_DETAIL_ROUTE_TCL = $(DPE_TOP_FLOW)/trunk_reroute.tcl
+
 # final report: each port's net named after the port
 export PRE_FINAL_REPORT_TCL = $(DPE_TOP_FLOW)/port_net_names.tcl
