@@ -179,8 +179,14 @@ first sign-off (run c2-clean), each with the run that showed it.
      - Each gate on the hub gets a driver of its own, every delay chain
        is packed abutting against its gate or tap, clear of taps and
        fixed cells, and the clock network is fixed once the tree is
-       final.
-     - trunk report at both levels; runs p15-route and t15-route.
+       final (run t15-route: 20.2 um in 6 segments left, on nets that the
+       global router guided below M6). Before detailed routing, each trunk
+       net guided below M6 away from its pins now gets guides of its own
+       on M6-M7, three gcells wide (run t16-trunk: 7.3 um in 3 segments
+       left, under the M7 straps over a load and between two hub pins;
+       open).
+     - trunk report at both levels; runs p15-route, t15-route and
+       t16-trunk.
    * - C2
      - The top was 1.48:1 against about 1.3:1, and the partition held
        55.5% against 53% (run c2-clean).

@@ -213,3 +213,15 @@ clocks and estimated wires.
      - 20,417 / 38,197
      - 108.864 x 120.96 / 329.616 x 250.776
      - `r15-release <r15-release.rst>`_
+   * - t16-trunk
+     - 21ccf77 (flow)
+     - dpe_top
+     - routed from run t15-route's global route, GDS, signoff run (SIGNOFF PASS; trunk report FAIL, 7.3 um below M6)
+     - +16.6
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 38,197 (+14 macros, 4 partitions)
+     - 329.616 x 250.776
+     - `t16-trunk <t16-trunk.rst>`_
