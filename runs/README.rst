@@ -225,3 +225,15 @@ clocks and estimated wires.
      - 38,197 (+14 macros, 4 partitions)
      - 329.616 x 250.776
      - `t16-trunk <t16-trunk.rst>`_
+   * - r16-release
+     - 21ccf77 (release 1.0)
+     - both
+     - fresh clone: make signoff (SIGNOFF PASS at both levels, trunk report FAIL), make handoff, signoff run --release at both levels
+     - +95.0 / +16.6
+     - 0
+     - +7.9 / +1.6
+     - 0
+     - 0
+     - 20,417 / 38,197
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `r16-release <r16-release.rst>`_
