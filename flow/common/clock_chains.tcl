@@ -58,7 +58,16 @@ proc row_orient_at {block y} {
 # load, clear of taps and other fixed cells, so that every net inside it
 # stays within pin access. Chain and load are fixed, and the legalizer
 # moves the cells under them.
-proc pack_clock_chains {block} {
+#
+# The chains whose first buffer hangs on one of comb_nets form a comb at
+# that net's driver instead: each chain on a row of its own, nearest rows
+# first, its first buffer at the driver's right edge and its load at the
+# far end. The first buffers' input pins then stand in one column beside
+# the driver's output, a row or a few apart, so that every wire between
+# them lies within pin access. Packed each beside its load, the hub's 25
+# chains left a gap of 2.2 um between two of their input pins, and
+# detailed routing joined them there with 2.0 um of M2 (run t16-trunk).
+proc pack_clock_chains {block {comb_nets {}}} {
   set members [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^clock_(delay|gate_driver)_} [$inst getName]]} {
@@ -117,8 +126,121 @@ proc pack_clock_chains {block} {
   set site_width [$site getWidth]
   set row_height [$site getHeight]
   set held {}
+
+  # combs, in the order named. No comb covers a comb's driver, and the
+  # drivers are fixed: the legalizer otherwise gave the split driver's site
+  # to a cell that a comb displaced and moved the driver two rows away.
+  set combed [dict create]
+  set comb_drivers {}
+  foreach comb_name $comb_nets {
+    set comb_net [$block findNet $comb_name]
+    if {$comb_net ne "NULL"} {
+      foreach iterm [$comb_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          lappend comb_drivers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          [$iterm getInst] setPlacementStatus FIRM
+        }
+      }
+    }
+  }
+  foreach comb_name $comb_nets {
+    set comb_net [$block findNet $comb_name]
+    if {$comb_net eq "NULL"} {
+      utl::error FLW 978 "no net $comb_name for a comb of delay chains"
+    }
+    set members {}
+    foreach entry $chains {
+      lassign $entry load chain
+      if {[[[lindex $chain 0] findITerm A] getNet] eq $comb_net} {
+        lappend members [list [[lindex $chain 0] getName] $entry]
+      }
+    }
+    set driver ""
+    foreach iterm [$comb_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $members] == 0} {
+      utl::error FLW 979 "$comb_name: no driver or no delay chain on it for a comb"
+    }
+    set driver_box [$driver getBBox]
+    set comb_x [$driver_box xMax]
+    set driver_y [$driver_box yMin]
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $comb_x && [$box xMax] > $comb_x} {
+        lappend rows [$box yMin]
+      }
+    }
+    set rows [lsort -integer -unique $rows]
+    set rows [lsort -command [list apply {{origin a b} {
+      set da [expr {abs($a - $origin)}]
+      set db [expr {abs($b - $origin)}]
+      expr {$da != $db ? $da - $db : $b - $a}
+    }} $driver_y] $rows]
+    set window [ord::microns_to_dbu 30.0]
+    set near {}
+    foreach box $fixed {
+      lassign $box x0 y0 x1 y1
+      if {$x1 > $comb_x - $window && $x0 < $comb_x + $window && $y1 > $driver_y - $window && $y0 < $driver_y + $window} {
+        lappend near $box
+      }
+    }
+    lappend near {*}$comb_drivers
+    set used_rows {}
+    foreach member [lsort -index 0 $members] {
+      lassign [lindex $member 1] load chain
+      set chain_width 0
+      foreach inst $chain {
+        incr chain_width [[$inst getMaster] getWidth]
+      }
+      set load_width [[$load getMaster] getWidth]
+      set placed 0
+      foreach y $rows {
+        set box [list $comb_x $y [expr {$comb_x + $chain_width + $load_width}] [expr {$y + $row_height}]]
+        set orient [row_orient_at $block $y]
+        if {$orient eq "" || [overlaps_any $box $held] || [overlaps_any $box $near]} {
+          continue
+        }
+        set next_x $comb_x
+        foreach inst [concat $chain [list $load]] {
+          $inst setOrient $orient
+          $inst setLocation $next_x $y
+          $inst setPlacementStatus FIRM
+          incr next_x [[$inst getMaster] getWidth]
+        }
+        lappend held $box
+        lappend used_rows $y
+        set placed 1
+        break
+      }
+      if {!$placed} {
+        utl::error FLW 980 "no row for the delay chain of [$load getName] in the comb of $comb_name"
+      }
+      dict set combed [$load getName] 1
+    }
+    # the widest step between the comb's input pins and from the driver's row
+    set used_rows [lsort -integer [concat $used_rows [list $driver_y]]]
+    set widest 0
+    for {set index 1} {$index < [llength $used_rows]} {incr index} {
+      set widest [expr {max($widest, [lindex $used_rows $index] - [lindex $used_rows [expr {$index - 1}]])}]
+    }
+    utl::info FLW 981 [format "%s: comb of %d delay chains at x %.3f um, rows %.3f to %.3f um, widest step %.2f um" \
+      $comb_name [llength $members] [ord::dbu_to_microns $comb_x] [ord::dbu_to_microns [lindex $used_rows 0]] \
+      [ord::dbu_to_microns [lindex $used_rows end]] [ord::dbu_to_microns $widest]]
+    if {$widest > [ord::microns_to_dbu 1.8]} {
+      utl::error FLW 982 "$comb_name: the comb's input pins stand up to [ord::dbu_to_microns $widest] um apart, over 1.8 um"
+    }
+  }
+
   foreach entry $chains {
     lassign $entry load chain
+    if {[dict exists $combed [$load getName]]} {
+      continue
+    }
     set chain_width 0
     foreach inst $chain {
       incr chain_width [[$inst getMaster] getWidth]

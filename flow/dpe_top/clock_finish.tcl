@@ -367,8 +367,10 @@ while {abs($partition_mean - $top_mean) > $step / 2 && $count < 24} {
 }
 utl::info FLW 953 [format "%d delay stages; partitions %.1f ps, top registers %.1f ps" $count $partition_mean $top_mean]
 
-# delay chains beside their loads
-pack_clock_chains $block
+# delay chains: those on the split driver's and the hub driver's nets in a
+# comb beside their driver, so that the hub's short nets stay within pin
+# access of the trunk report (flow/common/clock_chains.tcl)
+pack_clock_chains $block {clock_trunk clock_hub}
 detailed_placement
 global_connect
 

@@ -12,15 +12,23 @@
 #
 # This step takes each trunk net (from the clock port through buffers and
 # inverters to the clock gates' CLK pins and the partitions' clock pins)
-# with a guide below M6 whose centre lies outside the union of its driver's
-# and trunk sinks' pins grown by 1 um (the pin access of the trunk report).
+# off the ports that has a guide below M6 whose centre lies outside the
+# union of its driver's and trunk sinks' pins grown by 1 um (the pin access
+# of the trunk report), or a pin over 2 um from all its others.
 # It replaces the net's guides with its own: a stack from the pin's layer to
-# M6 in each pin's gcell, M6 along the driver's gcell row to each load's
-# column, and M7 along that column to the load's row. Detailed routing then
-# routes every net in one pass, these on their new guides. The guides on M6
-# and M7 are three gcells wide: with one gcell, clock_path_upleft's M7
-# column lay under a VDD strap and detailed routing took 13 um of it on M5
-# (run t16-trunk, first attempt).
+# M6 in each pin's gcell, then along the driver's gcell row, down a column
+# near each load that the M7 supply straps and the partitions leave clear,
+# and along the load's row to the load. Every guide on the clock layers
+# covers M6 and M7 both, so that a jog from one track to the next stays on
+# them, and is three gcells wide. Detailed routing then routes every net in
+# one pass, these on their new guides. In run t16-trunk's first attempt,
+# with guides one gcell wide and M7 on the load's own column,
+# clock_path_upleft's column lay under a VDD strap, and detailed routing
+# took 13 um of it on M5; in the second, with wide guides, net17717's
+# column lay between the VSS and VDD straps over its load, and 5.3 um went
+# on M5. A third, with the column clear of the straps and each guide on one
+# clock layer, left a jog of 0.19 um on M5 beside clock_path_upleft's tap,
+# where the row's guide had M6 alone.
 
 set ::trunk_block [ord::get_db_block]
 set ::trunk_tech [[ord::get_db] getTech]
@@ -226,6 +234,80 @@ proc ::trunk_layer {level} {
   return [$::trunk_tech findRoutingLayer $level]
 }
 
+# The supply straps on a layer and the partitions' outlines, once
+proc ::trunk_straps {level} {
+  if {[dict exists $::trunk_strap_boxes $level]} {
+    return [dict get $::trunk_strap_boxes $level]
+  }
+  set boxes {}
+  foreach net [$::trunk_block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] eq "NULL"} {
+          continue
+        }
+        if {[[$box getTechLayer] getRoutingLevel] == $level} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  # the partitions too: their M6 is open on every third track only
+  foreach inst [$::trunk_block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "dpe_path"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict set ::trunk_strap_boxes $level $boxes
+  return $boxes
+}
+
+# The gcell column nearest to the given one whose M7 guide (the column and
+# reach to either side) the M7 straps and the partitions cover least over
+# the rows y0 to y1
+proc ::trunk_clear_column {xs x_limit index reach y0 y1} {
+  set best $index
+  set best_cover ""
+  for {set step 0} {$step <= 12} {incr step} {
+    foreach column [lsort -unique [list [expr {$index - $step}] [expr {$index + $step}]]] {
+      if {$column - $reach < 0 || $column + $reach >= [llength $xs]} {
+        continue
+      }
+      set left [lindex [::trunk_gcell_span $xs [expr {$column - $reach}] $x_limit] 0]
+      set right [lindex [::trunk_gcell_span $xs [expr {$column + $reach}] $x_limit] 1]
+      set spans {}
+      foreach strap [::trunk_straps $::trunk_high_level] {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx1 > $left && $sx0 < $right && $sy1 > $y0 && $sy0 < $y1} {
+          lappend spans [list [expr {max($sx0, $left)}] [expr {min($sx1, $right)}]]
+        }
+      }
+      set cover 0
+      set reach_x $left
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span start end
+        set start [expr {max($start, $reach_x)}]
+        if {$end > $start} {
+          incr cover [expr {$end - $start}]
+          set reach_x $end
+        }
+      }
+      if {$best_cover eq "" || $cover < $best_cover} {
+        set best $column
+        set best_cover $cover
+      }
+    }
+    if {$best_cover eq "0"} {
+      break
+    }
+  }
+  return $best
+}
+
 proc ::trunk_reroute {net} {
   set grid [$::trunk_block getGCellGrid]
   set xs [lsort -integer -unique [$grid getGridX]]
@@ -284,16 +366,27 @@ proc ::trunk_reroute {net} {
     lassign [::trunk_gcell_span $xs $x1 $x_limit] _ right
     lassign [::trunk_gcell_span $ys $y0 $y_limit] bottom_y _
     lassign [::trunk_gcell_span $ys $y1 $y_limit] _ top_y
-    set key [list $bottom $top $left $bottom_y $right $top_y]
-    if {[lsearch -exact $made $key] >= 0} {
-      return
+    # a guide on the clock layers covers both, M6 and M7 with the vias
+    # between them
+    if {$bottom >= $::trunk_low_level} {
+      set layers [list [list $::trunk_low_level $::trunk_low_level] \
+        [list $::trunk_low_level $::trunk_high_level] [list $::trunk_high_level $::trunk_high_level]]
+    } else {
+      set layers [list [list $bottom $top]]
     }
-    lappend made $key
-    set box [odb::Rect]
-    $box init $left $bottom_y $right $top_y
-    set guide [odb::dbGuide_create $net [::trunk_layer $bottom] [::trunk_layer $top] $box 0]
-    if {$term} {
-      $guide setIsConnectedToTerm 1
+    foreach pair $layers {
+      lassign $pair layer via_layer
+      set key [list $layer $via_layer $left $bottom_y $right $top_y]
+      if {[lsearch -exact $made $key] >= 0} {
+        continue
+      }
+      lappend made $key
+      set box [odb::Rect]
+      $box init $left $bottom_y $right $top_y
+      set guide [odb::dbGuide_create $net [::trunk_layer $layer] [::trunk_layer $via_layer] $box 0]
+      if {$term} {
+        $guide setIsConnectedToTerm 1
+      }
     }
   }}
   set low $::trunk_low_level
@@ -303,32 +396,37 @@ proc ::trunk_reroute {net} {
     for {set layer $level} {$layer < $low} {incr layer} {
       apply $guide_proc $net $layer [expr {$layer + 1}] $x $x $y $y [expr {$layer == $level}]
     }
-    foreach {bottom top} [list $low $low $low $high $high $high] {
-      apply $guide_proc $net $bottom $top [expr {$x - $reach}] [expr {$x + $reach}] \
-        [expr {$y - $reach}] [expr {$y + $reach}] 0
-    }
+    apply $guide_proc $net $low $low [expr {$x - $reach}] [expr {$x + $reach}] \
+      [expr {$y - $reach}] [expr {$y + $reach}] 0
   }
-  # M6 along the driver's row to each load's column, M7 along that column
+  # M6 along the driver's row to a column clear of the M7 straps near each
+  # load, M7 along that column, and M6 along the load's row to the load
   foreach pin $pins {
     lassign $pin is_driver x y
-    if {$is_driver} {
+    if {$is_driver || ($x == $driver_x && $y == $driver_y)} {
       continue
     }
-    if {$x != $driver_x} {
+    if {$y == $driver_y} {
       apply $guide_proc $net $low $low [expr {min($x, $driver_x) - $reach}] \
-        [expr {max($x, $driver_x) + $reach}] [expr {$driver_y - $reach}] [expr {$driver_y + $reach}] 0
-      apply $guide_proc $net $low $high [expr {$x - $reach}] [expr {$x + $reach}] \
-        [expr {$driver_y - $reach}] [expr {$driver_y + $reach}] 0
+        [expr {max($x, $driver_x) + $reach}] [expr {$y - $reach}] [expr {$y + $reach}] 0
+      continue
     }
-    if {$y != $driver_y} {
-      apply $guide_proc $net $high $high [expr {$x - $reach}] [expr {$x + $reach}] \
-        [expr {min($y, $driver_y) - $reach}] [expr {max($y, $driver_y) + $reach}] 0
+    set column [::trunk_clear_column $xs $x_limit $x $reach [lindex $ys [expr {min($y, $driver_y)}]] \
+      [lindex [::trunk_gcell_span $ys [expr {max($y, $driver_y)}] $y_limit] 1]]
+    foreach row [list $driver_y $y] end [list $driver_x $x] {
+      apply $guide_proc $net $low $low [expr {min($column, $end) - $reach}] \
+        [expr {max($column, $end) + $reach}] [expr {$row - $reach}] [expr {$row + $reach}] 0
+      apply $guide_proc $net $low $high [expr {$column - $reach}] [expr {$column + $reach}] \
+        [expr {$row - $reach}] [expr {$row + $reach}] 0
     }
+    apply $guide_proc $net $high $high [expr {$column - $reach}] [expr {$column + $reach}] \
+      [expr {min($y, $driver_y) - $reach}] [expr {max($y, $driver_y) + $reach}] 0
   }
   return [llength $made]
 }
 
 set ::trunk_seen [dict create]
+set ::trunk_strap_boxes [dict create]
 set ::trunk_sinks [dict create]
 set ::trunk_nets {}
 set trunk_root [$::trunk_block findBTerm clk]
@@ -336,17 +434,65 @@ if {$trunk_root eq "NULL" || [$trunk_root getNet] eq "NULL"} {
   utl::error FLW 974 "no clock port clk"
 }
 ::trunk_visit [$trunk_root getNet]
+
+# The widest gap of the net: over its pins, the largest distance from a pin
+# to the nearest other pin (the larger of the two axes, between centres)
+proc ::trunk_gap {net} {
+  set centres {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set gap 0
+  foreach centre $centres {
+    set nearest ""
+    foreach other $centres {
+      if {$other eq $centre} {
+        continue
+      }
+      set distance [expr {max(abs([lindex $other 0] - [lindex $centre 0]), abs([lindex $other 1] - [lindex $centre 1]))}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne ""} {
+      set gap [expr {max($gap, $nearest)}]
+    }
+  }
+  return $gap
+}
+
+# Rewritten: each trunk net off the ports with a guide below M6 away from
+# its pins, and each with a pin over twice the pin access from every other
+# pin of the net, whose wire must leave pin access. The global router's
+# guides for such a net can change layer where the M6 or M7 track at a pin
+# lies under a strap, and detailed routing then jogged on M5 beside the
+# pin: after the comb, with no guide below M6 left away from the pins,
+# clock_path_upleft and clock_path_left still took 1.8 um on M5 in 3
+# segments (run t17-comb, first route).
 set ::trunk_low {}
+set low_count 0
+set long_count 0
 foreach net $::trunk_nets {
-  if {[llength [$net getBTerms]] == 0 && [llength [::trunk_low_guides $net]] > 0} {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set low [expr {[llength [::trunk_low_guides $net]] > 0}]
+  set long [expr {[::trunk_gap $net] > 2 * $::trunk_access}]
+  incr low_count $low
+  incr long_count $long
+  if {$low || $long} {
     lappend ::trunk_low $net
   }
 }
-utl::info FLW 975 "[llength $::trunk_nets] trunk nets, [llength $::trunk_low] with guides below M6 away from their pins"
+utl::info FLW 975 "[llength $::trunk_nets] trunk nets, $low_count with guides below M6 away from their pins,\
+  $long_count with a pin over [ord::dbu_to_microns [expr {2 * $::trunk_access}]] um from the others;\
+  [llength $::trunk_low] get guides of their own"
 foreach net $::trunk_low {
   set before [::trunk_low_report $net]
   set guides [::trunk_reroute $net]
-  utl::info FLW 976 "[$net getName]: guides below M6 $before, now $guides guides on M6-M7 and pin stacks"
+  utl::info FLW 976 [format "%s: guides below M6 %s, widest gap %.1f um, now %d guides on M6-M7 and pin stacks" \
+    [$net getName] $before [ord::dbu_to_microns [::trunk_gap $net]] $guides]
   if {[llength [::trunk_low_guides $net]] > 0} {
     utl::error FLW 977 "[$net getName]: guides below M6 left after the rewrite"
   }
