@@ -183,10 +183,14 @@ first sign-off (run c2-clean), each with the run that showed it.
        global router guided below M6). Before detailed routing, each trunk
        net guided below M6 away from its pins now gets guides of its own
        on M6-M7, three gcells wide (run t16-trunk: 7.3 um in 3 segments
-       left, under the M7 straps over a load and between two hub pins;
-       open).
-     - trunk report at both levels; runs p15-route, t15-route and
-       t16-trunk.
+       left, under the M7 straps over a load and between two hub pins).
+       The delay chains on the hub's two nets now stand in a comb beside
+       their driver, their input pins at most 1.35 um apart, and every
+       trunk net with a pin over 2 um from its others gets guides of its
+       own, each covering M6 and M7 (run t17-comb: nothing below M6
+       outside pin access).
+     - trunk report at both levels; runs p15-route, t15-route, t16-trunk
+       and t17-comb.
    * - C2
      - The top was 1.48:1 against about 1.3:1, and the partition held
        55.5% against 53% (run c2-clean).

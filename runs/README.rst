@@ -237,3 +237,15 @@ clocks and estimated wires.
      - 20,417 / 38,197
      - 108.864 x 120.96 / 329.616 x 250.776
      - `r16-release <r16-release.rst>`_
+   * - t17-comb
+     - 3a88e3a (flow)
+     - dpe_top
+     - routed from the tree step, GDS, signoff run (SIGNOFF PASS; every own check passes, trunk 0.0 um below M6)
+     - +19.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 38,157 (+14 macros, 4 partitions)
+     - 329.616 x 250.776
+     - `t17-comb <t17-comb.rst>`_

@@ -202,8 +202,22 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set strip [expr {int([ord::dbu_to_microns $y] / $strip_height)}]
   set key [expr {$strip % 2 ? -$x : $x}]
-  dict lappend flops_by_clock $clock [list $strip $key $inst]
+  # the clock section: the driver of the flop's clock net (a clock gate),
+  # or none for a flop on the port's net
+  set section ""
+  foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set section [[$driver getInst] getName]
+    }
+  }
+  dict lappend flops_by_clock $clock [list $strip $key $inst $section $y]
 }
+
+# SCAN_BY_SECTION = 1 orders a clock's flops section by section (sections
+# by their flops' mean height, the serpentine inside each) before they are
+# cut into runs, so that few shift paths cross between clock sections. Off
+# by default; run t17-section measured it at the top's tree step.
+set scan_by_section [expr {[info exists ::env(SCAN_BY_SECTION)] && $::env(SCAN_BY_SECTION) eq "1"}]
 
 dict for {clock entries} $flops_by_clock {
   if {[lsearch -exact [dict keys $::env(SCAN_CLOCK_CHAINS)] $clock] < 0} {
@@ -219,8 +233,31 @@ dict for {clock count} $::env(SCAN_CLOCK_CHAINS) {
     utl::error FLW 835 "no scan flop on clock $clock"
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops_by_clock $clock]]] {
-    lappend ordered [lindex $entry 2]
+  if {$scan_by_section} {
+    set by_section [dict create]
+    foreach entry [dict get $flops_by_clock $clock] {
+      dict lappend by_section [lindex $entry 3] $entry
+    }
+    set sections {}
+    dict for {section entries} $by_section {
+      set sum 0.0
+      foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 4]}]
+      }
+      lappend sections [list $section [expr {$sum / [llength $entries]}]]
+    }
+    foreach item [lsort -real -index 1 $sections] {
+      set section [lindex $item 0]
+      set entries [dict get $by_section $section]
+      utl::info FLW 899 "clock $clock, section [expr {$section eq "" ? "(port)" : $section}]: [llength $entries] scan flops"
+      foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+        lappend ordered [lindex $entry 2]
+      }
+    }
+  } else {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops_by_clock $clock]]] {
+      lappend ordered [lindex $entry 2]
+    }
   }
 
   set total [llength $ordered]
