@@ -210,9 +210,12 @@ first sign-off (run c2-clean), each with the run that showed it.
        56 ps inside itself); the hold buffers mostly serve shift paths between flops of
        different sections, and 16 of 2,302 chains end on partition
        inputs, which the copies' clock-pin hold uncertainty governs.
-       Stitching the chains by section is the next step and is open.
-     - ``make top-clock-groups``, ``scripts/report_hold_buffers.py``; run
-       t15-route.
+       Stitching the chains by section (``SCAN_BY_SECTION=1``, off in the
+       flow) took the tree step's hold buffers from 4,515 to 1,519 and its
+       clock slew estimate from 52.6 to 59.6 ps (run t17-section); it is
+       not in the flow yet and stays open.
+     - ``make top-clock-groups``, ``scripts/report_hold_buffers.py``; runs
+       t15-route and t17-section.
    * - C4
      - Nine mutants survive at the two levels (valid bits behind the
        store's dummy positions, a limit bit that path costs never reach,

@@ -249,3 +249,15 @@ clocks and estimated wires.
      - 38,157 (+14 macros, 4 partitions)
      - 329.616 x 250.776
      - `t17-comb <t17-comb.rst>`_
+   * - t17-section
+     - ec65d5e (SCAN_BY_SECTION=1)
+     - dpe_top
+     - from global placement to the tree step, scan chains by clock section (1,519 hold buffers against 4,515)
+     - +1.3
+     - .
+     - .
+     - .
+     - .
+     - 34,487 (tree step, no taps)
+     - 329.616 x 250.776
+     - `t17-section <t17-section.rst>`_

@@ -18,6 +18,13 @@ run t16-trunk left open:
      [INFO FLW-0981] clock_trunk: comb of 4 delay chains at x 170.100 um, rows 126.090 to 126.900 um, widest step 0.27 um
      [INFO FLW-0981] clock_hub: comb of 25 delay chains at x 171.234 um, rows 121.230 to 128.790 um, widest step 1.35 um
 
+  The step stops (FLW 982) when a comb's input pins would stand over
+  1.8 um apart. That guard was seen to fail once on a bad input:
+  ``tests/cases/comb_guard_bad.tcl`` blocks seven rows in eight beside
+  the hub driver of this build's tree-step database, and the step ends
+  with ``[ERROR FLW-0982] clock_trunk: the comb's input pins stand up to
+  3.51 um apart, over 1.8 um``.
+
   The two drivers are fixed when the combs are drawn. In a first try on
   the tree step's database of run t16-trunk the legalizer gave the split
   driver's site to a cell that a comb had displaced, and moved the driver
