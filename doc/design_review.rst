@@ -211,9 +211,10 @@ first sign-off (run c2-clean), each with the run that showed it.
        different sections, and 16 of 2,302 chains end on partition
        inputs, which the copies' clock-pin hold uncertainty governs.
        Stitching the chains by section (``SCAN_BY_SECTION=1``, off in the
-       flow) took the tree step's hold buffers from 4,515 to 1,519 and its
-       clock slew estimate from 52.6 to 59.6 ps (run t17-section); it is
-       not in the flow yet and stays open.
+       flow) took the tree step's hold buffers from 4,515 to 1,519; routed,
+       that build missed the clock-pin slew (70.0 ps at a lockup latch)
+       and left 0.19 um of trunk on M5 (run t17-section). It is not in
+       the flow yet and stays open.
      - ``make top-clock-groups``, ``scripts/report_hold_buffers.py``; runs
        t15-route and t17-section.
    * - C4

@@ -11,7 +11,7 @@ are specified in the interface document, and the algorithm, the resets
 and the clocking in the specification.
 
 Every measured figure in these notes names the run that made it: run
-r16-release, the clean run of release 1.0 (commit 21ccf77), for both
+r17-clean, the clean run of commit ec65d5e, for both
 levels, the layouts of the outline below.
 
 Outline
@@ -121,19 +121,19 @@ The static drop limit of 2% per rail is shared out between the levels:
 ==================================  ==========  ============================
 share                               limit       measured
 ==================================  ==========  ============================
-inside a partition                  0.5%        0.460% (r16-release)
-top, partitions as loads            1.5%        1.029% (r16-release)
-stacked, at the M9 feed points      2.0%        1.49% (r16-release)
+inside a partition                  0.5%        0.460% (r17-clean)
+top, partitions as loads            1.5%        1.029% (r17-clean)
+stacked, at the M9 feed points      2.0%        1.49% (r17-clean)
 ==================================  ==========  ============================
 
 The block's levels take the whole 2%, measured from the feed points
 with an ideal supply there. Any drop in the chip's grid ahead of the
 feed points is therefore the chip's, outside the block's budget; the
 headroom that the block leaves unused at the feed points is
-0.51 points (run r16-release). The analysis runs at the
+0.51 points (run r17-clean). The analysis runs at the
 typical corner (0.7 V), with the activity of the bench's sustained
 workload and 1.2 mW on every macro. The block draws 229.7 mW in that
-workload (run r16-release), an estimate, because the macros' share rests
+workload (run r17-clean), an estimate, because the macros' share rests
 on their typical-only view.
 
 Clocks and resets
@@ -153,9 +153,9 @@ presetn    .          west edge, M4         APB reset, active low, asynchronous 
 The two clocks have no phase relation. The block builds its own trees
 from each clock pin, with a limit of 50 ps on every clock slew at the
 slow corner. The mean insertion delay from the ``clk`` pin to the top's
-registers is 462.2 ps at the slow corner, and any two registers of
-the block, partitions included, lie within 111.7 ps of each other
-(sign-off, run r16-release).
+registers is 448.3 ps at the slow corner, and any two registers of
+the block, partitions included, lie within 109.5 ps of each other
+(sign-off, run r17-clean).
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock (``u_core_reset_sync``,
@@ -267,7 +267,7 @@ inverted output only, so a chain of odd length delivers its input
 inverted. The synchronizers and the asynchronous-reset flops behind
 them are in no chain. The flow writes each level's chain list with its
 netlist; the lengths of the delivered layout are those of run
-r16-release (741 and 742 flops in the partition, 1,166 to 1,168 flops
+r17-clean (741 and 742 flops in the partition, 1,166 to 1,168 flops
 through each partition chain, and 143 in the APB chain).
 
 Constraints and the grade profile
@@ -353,20 +353,20 @@ share of the static drop, which assumes 1.2 mW on every active macro.
 Open items
 ----------
 
-* Both levels read SIGNOFF PASS in the clean run of release 1.0 (run
-  r16-release), and ``signoff run --release`` passes at both. The block
-  is not signed off as a whole, because of the next item.
-* Clock trunk at the top, the one open row of the sign-off list:
-  7.3 um of the top's trunk lie below M6 outside pin access in 3
-  segments (run r16-release): 5.3 um on M5 of the net from a clock
-  repeater to the pin driver of ``u_path_upright``, which sits under
-  the M7 supply straps, and 2.0 um on M2 between two of the hub's
-  packed loads. The trunk's delay is in every timing figure above.
-* The top's hold slack is thin: +1.6 ps at the fast corner, alone and
-  in flat timing across the levels (run r16-release).
+* Both levels read SIGNOFF PASS in the clean run of commit ec65d5e
+  (run r17-clean), every own check passes there, the top's clock-trunk
+  report among them, and ``signoff run --release`` passes at both
+  levels. The sign-off list has no open row.
+* The top's hold slack is +3.5 ps at the fast corner, alone and in flat
+  timing across the levels (run r17-clean), and its hold buffers
+  (4,647) mostly serve shift paths from one clock section to the next.
 * In the top's GDS, 225 of the 228 cells below ``dpe_path`` carry every
-  shape twice (the hand-off's layout check, run r16-release). Sign-off's
-  DRC and LVS passed on it; the cause was not looked into.
+  shape twice (the hand-off's layout check). The stream-out reads the
+  kit's cell library and then the partition's GDS, which holds the same
+  standard cells, and KLayout's default on a cell of an existing name
+  adds the shapes to it: ``AND2x2_ASAP7_75t_L`` has 80 shapes in the
+  kit's GDS and 160 after both are read. The doubled shapes lie on each
+  other; sign-off's DRC and LVS passed on the GDS.
 * An APB reset alone sets IRQ_STATUS.FRAME_DONE although no frame
   completed (bench run ``apb_reset_status``, which fails). Software
   should clear the bit after an APB reset.

@@ -252,12 +252,24 @@ clocks and estimated wires.
    * - t17-section
      - ec65d5e (SCAN_BY_SECTION=1)
      - dpe_top
-     - from global placement to the tree step, scan chains by clock section (1,519 hold buffers against 4,515)
-     - +1.3
+     - from global placement to GDS, scan chains by clock section (1,519 hold buffers at the tree step against 4,515; own checks: clock slew 70.0 ps FAIL, trunk 0.19 um below M6 FAIL; no sign-off run)
+     - +14.1 (flat timing)
      - .
-     - .
+     - +4.1 (flat timing)
      - .
      - .
      - 34,487 (tree step, no taps)
      - 329.616 x 250.776
      - `t17-section <t17-section.rst>`_
+   * - r17-clean
+     - ec65d5e
+     - both
+     - fresh clone: make signoff (SIGNOFF PASS at both levels, OWN CHECKS PASS), make handoff, signoff run --release at both levels
+     - +95.0 / +19.3
+     - 0
+     - +7.9 / +3.5
+     - 0
+     - 0
+     - 20,417 / 38,157
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `r17-clean <r17-clean.rst>`_

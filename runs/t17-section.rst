@@ -38,7 +38,36 @@ area. The worst clock slew that the tree step estimates rose to 59.6 ps
 too, since the scan nets change, so the tree is not the same one; which
 net carries the 59.6 ps was not looked into.
 
-The option is not in the flow: taking it means a new build of the top
-from global placement, its routing and sign-off, and a clean run, which
-did not fit beside the clean run of this round (run r17-clean). It is
-the next step for issue item 3.
+The same build was then routed to GDS (six threads, the flow of commit
+014db3f) and read by four of the own checks, with no sign-off run:
+
+==================================  =================  =================
+figure on the final layout          t17-comb           t17-section
+==================================  =================  =================
+hold buffers (whole layout)         4,647              1,591
+flat timing setup / hold (ps)       +19.3 / +3.5       +14.1 / +4.1
+clock-pin slew (own check)          47.3 ps, pass      70.0 ps, FAIL
+trunk below M6                      0.0 um, pass       0.19 um, FAIL
+scan shift                          pass               pass
+==================================  =================  =================
+
+The own checks' lines::
+
+   TRUNK FAIL dpe_top: 1 trunk segments below M6; 472.8 um on M6-M7, 0.2 um in 1 segments below outside pin access
+   CLOCK_SLEW FAIL dpe_top: 8 pin slews over the limit in 4 mode-corner runs; worst 70.0 ps (func SS) at scan_lockup_6/CLK, limit 50 ps
+   FLAT_TIMING PASS dpe_top: 4 copies of dpe_path; worst setup 14.1 ps (func SS), worst hold 4.1 ps (func FF)
+   SCAN_SHIFT PASS dpe_top: 17 chains, 18810 flops, lengths 1166 1167 1166 1167 1166 1168 1166 1167 1166 1167 1167 1167 1166 1167 1166 1168 143
+
+The clock slew misses at eight pins, the worst the clock pin of
+``scan_lockup_6``, one of the lockup latches that start the top's part
+of a chain behind a partition; why the new order raises it was not
+looked into. The trunk's miss is a jog of 0.19 um on M5 on
+``clock_path_up`` at (174.624, 126.528), beside the partition taps at
+the end of the trunk comb, on a net that the trunk step had rewritten:
+the trunk report's pass in run t17-comb holds for that layout, and a
+different placement can still leave a short jog below M6.
+
+The option is therefore not in the flow. It needs the lockup latches'
+clocks mended and a full sign-off run, and then a clean run, which did
+not fit beside the clean run of this round (run r17-clean). It is the
+next step for issue item 3.

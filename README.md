@@ -12,44 +12,44 @@ identical hardened path partitions (`dpe_path`, six macros each).
 
 ![dpe_top overview](runs/dpe_top_overview.png)
 
-The routed top of release 1.0 (run r16-release), 329.616 x 250.776 um:
+The routed top of run r17-clean (commit ec65d5e), 329.616 x 250.776 um:
 the four partitions (blue) in their orientations, the 14 line-buffer
 macros (orange) in a bank at each end of the spine, and the top's placed
 cells as a density (green), most of them in the middle band level with
 the channel.
 
-**Release 1.0 is commit 21ccf77.** From a fresh clone of it with an
-empty `build/` and `HOME` (run r16-release), `make signoff` gave
-SIGNOFF PASS at both levels with the record compared (28 checks passed
-at the partition, 29 at the top), `make handoff` built every view and
-read each one back, and `signoff run --release` passed at both levels.
-**The block is not signed off as a whole**: one of the project's own
-checks, the top's clock-trunk report, fails with 7.3 um of trunk in 3
-segments below M6, and stands in `signoff/pending`. Every other own
-check passes.
+**Commit ec65d5e is signed off as a whole.** From a fresh clone of it
+with an empty `build/` and `HOME` (run r17-clean), one `make signoff`
+gave SIGNOFF PASS at both levels with the record compared (28 checks
+passed at the partition, 29 at the top) and every one of the project's
+own checks passing, the top's clock-trunk report among them; `make
+handoff` built every view and read each one back, and `signoff run
+--release` passed at both levels. `signoff/pending` is empty. Release
+1.0 (commit 21ccf77, run r16-release) stays as it was released, with
+the trunk report failing.
 
 ## Targets and measured results
 
-Figures of run r16-release, the clean run of commit 21ccf77 (release 1.0), unless the row names another.
+Figures of run r17-clean, the clean run of commit ec65d5e, unless the row names another.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +16.6 ps, hold +1.6 ps; flat across the levels setup +16.6 ps, hold +1.6 ps | r16-release |
+| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +19.3 ps, hold +3.5 ps; flat across the levels setup +19.3 ps, hold +3.5 ps | r17-clean |
 | throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
-| placed cells, all levels | about 96,000 | 119,865 (4 x 20,417 + 38,197) | r16-release |
+| placed cells, all levels | about 96,000 | 119,825 (4 x 20,417 + 38,157) | r17-clean |
 | macros | 38 | 38 | RTL |
-| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | r16-release |
-| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, r16-release |
-| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, r16-release |
-| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check, r16-release |
-| partition channel | at most 12 um | 8.856 um | own check, r16-release |
-| max transition 80 ps data | met | met at both levels (77.7 ps worst, top) | r16-release |
-| clock slew 50 ps | met | partition 47.9 ps, top 44.9 ps at most | own check, r16-release |
-| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | r16-release |
-| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | r16-release |
-| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, none below; top 473.4 um on M6-M7 and 7.3 um in 3 segments below, missed | own check, r16-release |
-| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, r16-release |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | r16-release |
+| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | r17-clean |
+| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, r17-clean |
+| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, r17-clean |
+| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check, r17-clean |
+| partition channel | at most 12 um | 8.856 um | own check, r17-clean |
+| max transition 80 ps data | met | met at both levels (76.5 ps worst, top) | r17-clean |
+| clock slew 50 ps | met | partition 47.9 ps, top 47.3 ps at most | own check, r17-clean |
+| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | r17-clean |
+| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | r17-clean |
+| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, top 469.1 um, none below at either level | own check, r17-clean |
+| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, r17-clean |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | r17-clean |
 
 Timing of paths that touch the line-buffer and store macros, and the
 macros' share of power and drop, rest on a typical-only macro view
@@ -57,30 +57,40 @@ scaled by the grade script, and are estimates.
 
 ## Closed and open
 
-Closed in this round: release 1.0 from a fresh clone (`make signoff`,
-`make handoff`, `signoff run --release`, run r16-release), and the
-top's trunk nets that the global router took below M6, which now get
-guides of their own on M6-M7 before detailed routing (20.2 um in 6
-segments below M6 down to 7.3 um in 3, run t16-trunk). Closed in the
-round before: the top's outline (1.48:1 to 1.314:1, both utilizations
-within 1.5 points, both die-area goals met), the trunk's causes at the
-hub, a power-up reset case that a bench check found, and the
-interface's collision cases with a check each.
+Closed in this round: the top's clock trunk, which now lies wholly on
+M6 and M7 outside pin access (runs t17-comb and r17-clean): the delay
+chains on the hub's two nets stand in a comb beside their driver, and
+every trunk net with a pin over 2 um from its others gets guides of its
+own on M6 and M7 before detailed routing; and one clean `make signoff`
+in which every check passes (run r17-clean). Closed before: release 1.0
+from a fresh clone (run r16-release), the top's outline (1.48:1 to
+1.314:1, both utilizations within 1.5 points, both die-area goals met),
+the trunk's first causes at the hub, a power-up reset case that a bench
+check found, and the interface's collision cases with a check each.
 
 Open:
 
-- the top's clock-trunk report, 7.3 um below M6 in 3 segments (run
-  r16-release), in `signoff/pending`: 5.3 um of the net to
-  `u_path_upright`'s pin driver, which sits under the M7 strap pair,
-  and 2.0 um of M2 between two of the hub's packed loads;
 - an APB reset alone sets IRQ_STATUS.FRAME_DONE (bench run
   `apb_reset_status` fails and stays outside the sign-off set);
-- the top's hold buffers (4,698 final) mostly serve shift paths across
-  clock sections, and two branches of the tree spread by 56 and 77 ps
-  inside themselves; the top's hold slack is thin (+1.6 ps);
-- the partition's drop margin is thin (0.460% of 0.5%), and 12
-  candidates would now come nearer the 96,000-cell estimate than 14
-  (specification, Placed cells by class).
+- the top's hold buffers (4,647 final, run t17-comb) mostly serve shift
+  paths across clock sections; stitching the chains by section
+  (`SCAN_BY_SECTION=1`, off in the flow) took the tree step's 4,515 to
+  1,519, but that layout missed the clock-pin slew at a lockup latch
+  (70.0 ps) and is not in the flow (run t17-section); two branches of
+  the tree spread by 56 and 77 ps inside themselves; the top's hold
+  slack is +3.5 ps;
+- the trunk report passes on the signed-off layout, but the other
+  placement of run t17-section left a jog of 0.19 um on M5 beside a
+  partition tap, so the trunk step does not yet rule out short jogs
+  below M6;
+- the top's GDS carries every shape of 225 of the 228 cells below
+  `dpe_path` twice: the stream-out reads the partition's GDS, standard
+  cells included, on top of the kit's, and adds the shapes of cells of
+  one name together (see the integration notes);
+- the partition's drop margin is thin (0.460% of 0.5%), the partition's
+  clock-pin slew is 47.9 ps of 50, and 12 candidates would now come
+  nearer the 96,000-cell estimate than 14 (specification, Placed cells
+  by class).
 
 ## RTL freeze
 
