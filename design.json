@@ -82,7 +82,8 @@
       "+test=resets +seed=2",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=crossing +core_period_ns=100"
+      "+test=crossing +core_period_ns=100",
+      "+test=apb_reset_status"
     ]
   },
   "spec": "doc/spec.rst",

@@ -242,7 +242,11 @@ first sign-off (run c2-clean), each with the run that showed it.
        from 0 to the core's count, which the register block counts as a
        completion.
      - low
-     - Open. The RTL is frozen and the interface document keeps the
-       stated behaviour.
-     - bench run ``apb_reset_status``, which fails and stays outside the
-       sign-off set as a listed miss.
+     - Closed in release 1.1. The status receiver sets ``loaded`` at its
+       first status transfer after its reset and ``primed`` one ``pclk``
+       cycle later, and ``frame_event`` requires ``primed``, so the
+       reload of FRAMES after an APB reset is not counted as a
+       completion.
+     - bench run ``apb_reset_status``, which now passes in the sign-off
+       set, and the top's fault ``frame_event_primed_inverted``, which
+       the bench catches.

@@ -367,9 +367,11 @@ Open items
   adds the shapes to it: ``AND2x2_ASAP7_75t_L`` has 80 shapes in the
   kit's GDS and 160 after both are read. The doubled shapes lie on each
   other; sign-off's DRC and LVS passed on the GDS.
-* An APB reset alone sets IRQ_STATUS.FRAME_DONE although no frame
-  completed (bench run ``apb_reset_status``, which fails). Software
-  should clear the bit after an APB reset.
+* In release 1.0 an APB reset alone sets IRQ_STATUS.FRAME_DONE
+  although no frame completed, so software on release 1.0 should clear
+  the bit after an APB reset. Release 1.1 fixes this. Only a frame
+  completion sets FRAME_DONE there, and the bench run
+  ``apb_reset_status`` passes in the sign-off set.
 * The hand-off has no abstract and no Liberty view of ``dpe_top``. The
   chip takes the outline, pins and blockages from the GDS and times the
   block from its netlist and parasitics.

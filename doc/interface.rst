@@ -116,8 +116,10 @@ Fields not listed read 0 and ignore writes.
   leave reset. STATUS.FRAMES counts completed frames modulo 65,536 and
   clears with the core reset. STATUS trails the core by up to about
   ten ``pclk`` cycles.
-* IRQ_STATUS.FRAME_DONE is set when the core counts a frame, and cleared
-  by writing 1. A set in the same cycle as the clearing write wins.
+* IRQ_STATUS.FRAME_DONE is set only by a frame completion, when the core
+  counts a frame, and cleared by writing 1. A set in the same cycle as
+  the clearing write wins. The first status transfer after an APB reset
+  reloads STATUS.FRAMES from 0 with the core's count and does not set it.
   ``irq`` is ``FRAME_DONE and IRQ_ENABLE.FRAME_DONE``, registered.
 
 Requests that meet
@@ -205,11 +207,9 @@ tell which.
      - ``resets``
    * - An APB reset alone while the core has counted frames
      - The registers return to their defaults. STATUS.FRAMES reads 0
-       until the first status transfer and then the core's count. The
-       design also sets FRAME_DONE at that return, although no frame has
-       completed, against the rule that only a frame completion sets it.
-       This is open.
-     - ``apb_reset_status`` fails, and is not a sign-off run
+       until the first status transfer and then the core's count. That
+       return is no frame completion and leaves FRAME_DONE at 0.
+     - ``apb_reset_status``
    * - A core reset, and STATUS.FRAMES
      - The count clears to 0, which does not set FRAME_DONE.
      - ``registers``, ``resets``
@@ -267,9 +267,10 @@ These cases have no bench run or assertion, or only part of one:
 * ``scan_en`` at 1 during operation has none. The RTL has no chains, and
   the gate-level runs hold ``scan_en`` at 0. The scan shift check shows
   that the chains shift, not what operation meets afterwards.
-* An APB reset alone while the core has counted frames is checked by
-  the run ``apb_reset_status``, which the design fails, as the table
-  states.
+* A frame that completes during an APB reset, or before the first
+  status transfer after it, is counted in STATUS.FRAMES but does not
+  set FRAME_DONE, because that transfer is taken as a reload. No run
+  aims at that window.
 * A write that completes in the very cycle in which a waiting send
   starts is order free. The run ``crossing`` makes writes during a
   transfer but does not aim at that cycle.

@@ -366,8 +366,12 @@ register values of that fresh send, never with an older bundle.
 
 The status (frames completed and the core's ready bit) is carried back
 continuously by a second handshake, and trails the core by at most ten
-``pclk`` cycles. A frame completion sets ``IRQ_STATUS.FRAME_DONE``; the
-clearing of the frame count by a core reset does not.
+``pclk`` cycles. Only a frame completion sets ``IRQ_STATUS.FRAME_DONE``.
+The clearing of the frame count by a core reset does not set it, and
+neither does the first status transfer after an APB reset, which
+reloads ``STATUS.FRAMES`` from 0 with the core's count. A frame that
+completes during an APB reset, or before that first transfer, is
+therefore counted in ``STATUS.FRAMES`` but does not set ``FRAME_DONE``.
 
 The tag pipeline of the front loads in reset like every other stage. Its
 reset fills the tile tags with the tiles of the positions before frame
@@ -397,6 +401,8 @@ event                          behaviour
                                completes. The core goes on with the configuration it has.
                                After the release the register block sends its defaults,
                                which the core applies at its next frame start.
+                               ``STATUS.FRAMES`` reads 0 until the first status transfer
+                               reloads the core's count, which leaves ``FRAME_DONE`` clear.
 both                           Both of the above.
 =============================  ============================================================
 
@@ -787,8 +793,9 @@ The testbench drives ``dpe_top`` at its ports only. It compares every
 disparity word with the reference model's word for its case in
 ``tests/cases``, checks both stream handshakes and the APB timing in
 every cycle, counts the outputs of each frame, and reads STATUS and
-IRQ_STATUS. The four partition copies are tested where they stand, by
-the same runs.
+IRQ_STATUS. The four partition copies are tested where they stand.
+Every run of the table is a sign-off run of ``dpe_top``, and every run
+but ``apb_reset_status`` is one of ``dpe_path`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -825,9 +832,9 @@ the same runs.
      - with a 100 ns core clock, writes and APPLY writes during a
        configuration transfer
    * - ``apb_reset_status``
-     - an APB reset alone after a counted frame. The design fails it
-       (see Requests that meet in the interface document), so it is not
-       a sign-off run.
+     - an APB reset alone after a counted frame, with IRQ_STATUS read
+       from the first access after the release while the first status
+       transfer brings STATUS.FRAMES back to the core's count
 
 Mutants that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -43,15 +43,24 @@ module dpe_status_receive (
   end
 
   // A frame count that changes while the core runs is a frame completion; the clear of a
-  // core reset is not.
+  // core reset is not, and neither is the first count taken after an APB reset, which only
+  // brings FRAMES back from 0 to the core's count. loaded marks that frames holds a taken
+  // count, and primed that frames_last holds one as well.
+  logic loaded;
+  logic primed;
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       frames_last <= '0;
+      loaded <= 1'b0;
+      primed <= 1'b0;
     end else begin
       frames_last <= frames;
+      loaded <= loaded || (core_running && capture);
+      primed <= loaded;
     end
   end
 
-  assign frame_event = core_running && (frames != frames_last);
+  assign frame_event = primed && core_running && (frames != frames_last);
 
 endmodule

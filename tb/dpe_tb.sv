@@ -1662,9 +1662,8 @@ module dpe_tb;
   endtask
 
   // test: an APB reset alone after the core has counted a frame. The registers return to their
-  // defaults and FRAME_DONE, which only a frame's completion sets, must stay clear while
-  // STATUS.FRAMES comes back to the core's count. The design fails this run (see the
-  // interface document), so it is not among the sign-off runs.
+  // defaults and FRAME_DONE, which only a frame's completion sets, must stay clear while the
+  // first status transfer brings STATUS.FRAMES back to the core's count.
   task automatic test_apb_reset_status();
     int slot_a;
     int serial;

@@ -9,7 +9,16 @@ export PLATFORM = asap7
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The base layout is synthesised from the RTL of release 1.0: each file in
+# flow/dpe_top/base stands in for the one of its name in rtl/. The eco variant
+# reads rtl/ alone, and the ECO stage takes the base layout to its netlist.
+RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+BASE_RTL_FILES = $(wildcard $(DPE_TOP_FLOW)/base/*.sv)
+ifeq ($(FLOW_VARIANT),eco)
+export VERILOG_FILES = $(RTL_FILES)
+else
+export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(BASE_RTL_FILES)),$(file)))
+endif
 export SYNTH_BLACKBOXES = dpe_path
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dpe_top_func.sdc
 # the flow unsets SDC_FILE after synthesis, and the tree step reads it again
