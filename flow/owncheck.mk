@@ -2,11 +2,13 @@
 
 LEVEL ?= dpe_path
 OWNCHECK_THREADS ?= 4
-OWNCHECK_RESULTS = $(CURDIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base
+# the top's final layout is the ECO stage's; its scan chains are the base's
+OWNCHECK_VARIANT = $(if $(filter dpe_top,$(LEVEL)),eco,base)
+OWNCHECK_RESULTS = $(CURDIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/$(OWNCHECK_VARIANT)
 ODB ?= $(OWNCHECK_RESULTS)/6_final.odb
 NETLIST ?= $(OWNCHECK_RESULTS)/6_final.v
 SPEF ?= $(OWNCHECK_RESULTS)/6_final.spef
-CHAINS ?= $(OWNCHECK_RESULTS)/scan_chains.txt
+CHAINS ?= $(CURDIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base/scan_chains.txt
 
 # the partition, as the top and flat timing see it
 PARTITION_RESULTS = $(CURDIR)/build/dpe_path/results/asap7/dpe_path/base

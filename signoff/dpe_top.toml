@@ -15,10 +15,47 @@ lef = "$partition_lef"
 gds = "build/dpe_path/results/asap7/dpe_path/base/6_final.gds"
 lib = { slow = "$partition_views/dpe_path_slow.lib", fast = "$partition_views/dpe_path_fast.lib", typical = "$partition_views/dpe_path_typical.lib" }
 
+# The final layout is the ECO stage's, on the base layout of release 1.0, and the netlist that it
+# is compared with is the synthesis of the current RTL.
 [files]
-synth = "build/dpe_top/results/asap7/dpe_top/base/1_2_yosys.v"
-odb = "build/dpe_top/results/asap7/dpe_top/base/6_final.odb"
-gds = "build/dpe_top/results/asap7/dpe_top/base/6_final.gds"
+synth = "build/dpe_top/results/asap7/dpe_top/eco/1_2_yosys.v"
+odb = "build/dpe_top/results/asap7/dpe_top/eco/6_final.odb"
+gds = "build/dpe_top/results/asap7/dpe_top/eco/6_final.gds"
+
+[frozen]
+start = "build/dpe_top/results/asap7/dpe_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The patch's cells replace the old cone of u_apb_regs.frame_done: its 24 cells are removed (placement),
+# and the two new registers of the status receiver join the pclk leaf net of frame_done (clock_tree).
+except = [
+  "_40044_",
+  "_40045_",
+  "_40046_",
+  "_40047_",
+  "_40048_",
+  "_40049_",
+  "_40050_",
+  "_40051_",
+  "_40052_",
+  "_40053_",
+  "_40054_",
+  "_40055_",
+  "_40056_",
+  "_40057_",
+  "_40058_",
+  "_40059_",
+  "_40060_",
+  "_40061_",
+  "_40062_",
+  "_40063_",
+  "_40064_",
+  "_40065_",
+  "_40066_",
+  "_40067_",
+  "u_status_receive.loaded$_SDFF_PN0_",
+  "u_status_receive.primed$_SDFF_PN0_",
+]
+reason = "functional ECO of release 1.1 (design review C6): frame_done's new fan-in cone replaces the 24 cells of the old one, which drive nothing after the patch and are removed, and the status receiver's new registers loaded and primed are sinks added to the pclk leaf net clknet_4_6__leaf_pclk; no other cell moved or was removed, and no other sink changed"
 
 # Supply feed points, one a rail every 40 um on the M9 straps
 [power]
@@ -129,3 +166,9 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_en is held at 0 in func, so every scan flop takes D and no chain input reaches a register's next state; the func constraints give these inputs no setup check, and the scan_shift check shows on both netlists that each scan_in reaches only SI pins, lockup latches and partition scan inputs, with every SE following scan_en"
+
+# FRAME_DONE from a frame completion only, not from the reload after an APB reset
+[[fault]]
+name = "frame_event_primed_inverted"
+patch = "tests/faults/frame_event_primed_inverted.patch"
+fails = "bench"

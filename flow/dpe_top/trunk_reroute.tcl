@@ -1,34 +1,10 @@
 # Trunk nets that the global router took below the clock layers get guides on M6 and M7
 #
-# Sourced ahead of detailed routing (PRE_DETAIL_ROUTE_TCL), on the globally
-# routed database, inside a procedure of the flow: shared names carry '::'.
-# In run t15-route the global router gave net17717 (a repeater to
-# u_path_upright's pin driver) M5 guides and the hub's nets M4 and M5
-# guides among the packed gate drivers, although every one of them is a
-# fixed clock net that drives no register and so has the clock layers
-# M6-M7; why the router's clock range did not hold on them is not known.
-# Detailed routing followed the guides, and 20.2 um of trunk lay below M6
-# in 6 segments.
-#
-# This step takes each trunk net (from the clock port through buffers and
-# inverters to the clock gates' CLK pins and the partitions' clock pins)
-# off the ports that has a guide below M6 whose centre lies outside the
-# union of its driver's and trunk sinks' pins grown by 1 um (the pin access
-# of the trunk report), or a pin over 2 um from all its others.
-# It replaces the net's guides with its own: a stack from the pin's layer to
-# M6 in each pin's gcell, then along the driver's gcell row, down a column
-# near each load that the M7 supply straps and the partitions leave clear,
-# and along the load's row to the load. Every guide on the clock layers
-# covers M6 and M7 both, so that a jog from one track to the next stays on
-# them, and is three gcells wide. Detailed routing then routes every net in
-# one pass, these on their new guides. In run t16-trunk's first attempt,
-# with guides one gcell wide and M7 on the load's own column,
-# clock_path_upleft's column lay under a VDD strap, and detailed routing
-# took 13 um of it on M5; in the second, with wide guides, net17717's
-# column lay between the VSS and VDD straps over its load, and 5.3 um went
-# on M5. A third, with the column clear of the straps and each guide on one
-# clock layer, left a jog of 0.19 um on M5 beside clock_path_upleft's tap,
-# where the row's guide had M6 alone.
+# Sourced ahead of detailed routing (PRE_DETAIL_ROUTE_TCL) inside a procedure of the flow, so
+# shared names carry '::'. A trunk net with a guide below M6 outside its pins' access, or with a
+# pin over 2 um from all its others, gets guides of its own: a stack up to M6 at each pin, the
+# driver's gcell row, a column clear of the M7 straps near each load, and the load's row, each
+# three gcells wide and on M6 and M7 both. Runs t15-route, t16-trunk and t17-comb give the cause.
 
 set ::trunk_block [ord::get_db_block]
 set ::trunk_tech [[ord::get_db] getTech]
