@@ -8,10 +8,11 @@ TOP_CORES ?= $(NUM_CORES)
 
 .PHONY: all ci test bench function model-test own-tests early floorplan-check signoff signoff-path signoff-top handoff clean
 
-all: path-final path-views top-final
+all: path-final path-views top-final top-eco-final
 
 include flow/dpe_path.mk
 include flow/dpe_top.mk
+include flow/dpe_top/eco.mk
 include flow/checks.mk
 include flow/owncheck.mk
 include flow/handoff.mk
@@ -32,7 +33,8 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 own-tests:
-	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py tests/test_cell_classes.py tests/test_handoff.py
+	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py tests/test_cell_classes.py tests/test_handoff.py \
+	  tests/test_top_views.py tests/test_eco.py
 
 # Constraints and taps of each level before routing. The top takes the
 # partition's views from its globally placed database.
@@ -55,7 +57,7 @@ test: ci
 signoff-path: path-final path-views
 	signoff run signoff/dpe_path.toml --out $(SIGNOFF_OUT)/dpe_path
 
-signoff-top: top-final
+signoff-top: top-final top-eco-final
 	signoff run signoff/dpe_top.toml --out $(SIGNOFF_OUT)/dpe_top
 
 signoff: signoff-path signoff-top check-own

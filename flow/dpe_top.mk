@@ -97,5 +97,35 @@ top-check: top-place
 	openroad -no_init -exit -python scripts/check_floorplan.py \
 	  --level dpe_top --odb $(TOP_RESULTS)/3_place.odb --config flow/dpe_top/config.mk
 
+# The top's own views from its final database, one session each: the
+# abstract, with the supply pins on the M9 straps, and at each corner a
+# Liberty view and its early companion for hold. Every input is a variable,
+# e.g. TOP_FINAL_DIR=DIR TOP_OWN_VIEWS=DIR.
+TOP_FINAL_DIR ?= $(TOP_WORK)/results/asap7/dpe_top/eco
+TOP_OWN_VIEWS ?= $(TOP_WORK)/own_views
+TOP_VIEW_PARTITION ?= $(TOP_VIEWS)
+TOP_VIEW_SDC ?= constraints/dpe_top_func.sdc
+TOP_VIEW_EXCEPTIONS ?= constraints/dpe_top_views.sdc
+TOP_VIEW_SESSION = TOP_VIEW_DIR=$(TOP_OWN_VIEWS) TOP_VIEW_ODB=$(TOP_FINAL_DIR)/6_final.odb \
+  TOP_VIEW_SPEF=$(TOP_FINAL_DIR)/6_final.spef TOP_VIEW_SDC=$(TOP_VIEW_SDC) \
+  TOP_VIEW_EXCEPTIONS=$(TOP_VIEW_EXCEPTIONS) TOP_VIEW_PARTITION=$(TOP_VIEW_PARTITION) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/dpe_top/top_views.tcl
+
+.PHONY: top-own-views
+top-own-views:
+	@for input in $(TOP_FINAL_DIR)/6_final.odb $(TOP_FINAL_DIR)/6_final.spef \
+	    $(foreach view,slow fast typical,$(TOP_VIEW_PARTITION)/dpe_path_$(view).lib); do \
+	  test -s $$input || { echo "top-own-views: no $$input"; exit 1; }; \
+	done
+	mkdir -p $(TOP_OWN_VIEWS)
+	for view in abstract slow fast typical; do \
+	  TOP_VIEW=$$view $(TOP_VIEW_SESSION) > $(TOP_OWN_VIEWS)/$$view.log 2>&1 \
+	    || { tail -5 $(TOP_OWN_VIEWS)/$$view.log; exit 1; }; \
+	  grep "FLW-08" $(TOP_OWN_VIEWS)/$$view.log; \
+	done
+	sha256sum $(TOP_FINAL_DIR)/6_final.odb $(TOP_FINAL_DIR)/6_final.spef \
+	  $(foreach view,slow fast typical,$(TOP_VIEW_PARTITION)/dpe_path_$(view).lib) > $(TOP_OWN_VIEWS)/inputs.sha256
+
 top-clean:
 	rm -rf $(TOP_WORK)

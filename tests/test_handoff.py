@@ -225,11 +225,18 @@ PINS = {"data_in[0]": ("M4", 40, [(10.176, 4.032, 10.368, 4.056)]),
         "VSS": ("M6", 60, [(1.08, 1.66, 9.288, 1.692), (1.08, 4.348, 9.288, 4.38)])}
 
 
-def block(layout, name="handoff_block", labels=True, wire=True):
-    """The block as the flow streams it: outline, wiring, pin shapes and labels, and two placed leaf cells."""
+def leaf_cell(layout, twice=False):
+    """A library cell, with its one shape twice as some of the kit's cells hold theirs."""
     leaf = layout.cell("handoff_leaf") or layout.create_cell("handoff_leaf")
     if leaf.is_empty():
-        leaf.shapes(layout.layer(19, 0)).insert(kdb.DBox(0.0, 0.0, 0.216, 0.27).to_itype(layout.dbu))
+        for _ in range(2 if twice else 1):
+            leaf.shapes(layout.layer(19, 0)).insert(kdb.DBox(0.0, 0.0, 0.216, 0.27).to_itype(layout.dbu))
+    return leaf
+
+
+def block(layout, name="handoff_block", labels=True, wire=True, leaf_twice=False):
+    """The block as the flow streams it: outline, wiring, pin shapes and labels, and two placed leaf cells."""
+    leaf = leaf_cell(layout, leaf_twice)
     cell = layout.create_cell(name)
     cell.shapes(layout.layer(235, 0)).insert(kdb.DBox(0, 0, 10.368, 8.64).to_itype(layout.dbu))
     if wire:
@@ -309,27 +316,59 @@ def top_gds(path, **options):
     return path
 
 
-def merged(top_path, partition_path, copies=2):
+def library_gds(path, leaf_twice=False):
+    layout = kdb.Layout()
+    layout.dbu = 0.00025
+    leaf_cell(layout, leaf_twice)
+    layout.write(str(path))
+    return path
+
+
+def merged(top_path, partition_path, copies=2, library=None):
     return run(["openroad", "-no_init", "-no_splash", "-exit", "-python", HANDOFF / "check_layout.py", "merged",
                 "--top", "handoff_top", "--top-gds", top_path, "--cell", "handoff_block",
-                "--partition-gds", partition_path, "--copies", str(copies)])
+                "--partition-gds", partition_path, "--copies", str(copies),
+                "--library-gds", library or library_gds(partition_path.parent / "library.gds")])
 
 
 def test_merged_partition_passes(tmp_path):
     code, verdict, output = merged(top_gds(tmp_path / "top.gds"), gds(tmp_path / "block.gds"))
     assert (code, verdict) == (0, "PASS"), output
     assert "2 placements of handoff_block" in output
+    assert "2 cells shape for shape against their sources (2 GDS files)" in output
 
 
-def test_cells_streamed_twice_pass_with_a_note(tmp_path):
+def test_shape_twice_in_its_library_passes(tmp_path):
+    code, verdict, output = merged(top_gds(tmp_path / "top.gds", leaf_twice=True),
+                                   gds(tmp_path / "block.gds", leaf_twice=True),
+                                   library=library_gds(tmp_path / "library.gds", leaf_twice=True))
+    assert (code, verdict) == (0, "PASS"), output
+
+
+def test_cells_streamed_twice_fail(tmp_path):
     layout = kdb.Layout()
     layout.read(str(top_gds(tmp_path / "top.gds")))
     leaf = layout.cell("handoff_leaf")
     leaf.shapes(layout.layer(19, 0)).insert(kdb.DBox(0.0, 0.0, 0.216, 0.27).to_itype(layout.dbu))
     layout.write(str(tmp_path / "top_twice.gds"))
     code, verdict, output = merged(tmp_path / "top_twice.gds", gds(tmp_path / "block.gds"))
-    assert (code, verdict) == (0, "PASS"), output
-    assert "1 of them every shape twice, such as handoff_leaf (2 shapes against 1)" in output
+    assert (code, verdict) == (1, "FAIL"), output
+    assert ("doubled shapes in 1 of 3 cells, such as handoff_leaf "
+            "(2 shapes against 1 in the partition's GDS, 1 held more often)") in output
+    assert "handoff_leaf (2 shapes against 1 in library.gds, 1 held more often)" in output
+
+
+def test_repeated_shape_in_a_cell_of_no_source_fails(tmp_path):
+    layout = kdb.Layout()
+    layout.read(str(top_gds(tmp_path / "top.gds")))
+    via = layout.create_cell("handoff_via")
+    for _ in range(2):
+        via.shapes(layout.layer(21, 0)).insert(kdb.DBox(0.0, 0.0, 0.018, 0.018).to_itype(layout.dbu))
+    layout.cell("handoff_top").insert(kdb.CellInstArray(via.cell_index(), kdb.DTrans(1.0, 9.0).to_itype(layout.dbu)))
+    layout.write(str(tmp_path / "top_via.gds"))
+    code, verdict, output = merged(tmp_path / "top_via.gds", gds(tmp_path / "block.gds"))
+    assert (code, verdict) == (1, "FAIL"), output
+    assert "doubled shapes in 1 of 4 cells, such as handoff_via (1 shapes repeated, in no source GDS)" in output
 
 
 def test_partition_copy_without_its_wiring_fails(tmp_path):

@@ -175,9 +175,42 @@ def abstract(args):
         if missing or extra:
             faults.append(f"{pathlib.Path(path).name}: pins {missing[:3]} of the LEF missing, {extra[:3]} not in it")
 
+    # supply pins on their layer alone
+    supplies = {mterm.getName() for mterm in master.getMTerms() if mterm.getSigType() in ("POWER", "GROUND")}
+    if args.supply_layer:
+        if not supplies:
+            faults.append("no supply pin in the LEF")
+        for pin in sorted(supplies):
+            off = sorted({metal for metal, _ in pins[pin] if metal != args.supply_layer})
+            if off:
+                faults.append(f"supply pin {pin}: shapes on {off}, not on {args.supply_layer} alone")
+
+    # obstructions and pins together cover the outline
+    for metal in args.obstructed:
+        region = kdb.Region()
+        for box in master.getObstructions():
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == metal:
+                region.insert(kdb.Box(*(round(value * scale) for value in (box.xMin(), box.yMin(), box.xMax(),
+                                                                             box.yMax()))))
+        for boxes in pins.values():
+            for pin_metal, box in boxes:
+                if pin_metal == metal:
+                    region.insert(kdb.Box(*box))
+        open_area = kdb.Region(kdb.Box(0, 0, *size)) - region
+        if not open_area.is_empty():
+            hole = open_area.bbox()
+            faults.append(f"{metal}: {open_area.area() / 1e6:.3f} um2 of the outline neither obstructed nor pin, "
+                          f"within {hole.left} {hole.bottom} {hole.right} {hole.top} nm")
+
     shapes = sum(len(boxes) for boxes in pins.values())
     figures = (f"{len(pins)} pins, {shapes} pin shapes, outline {size[0] / 1000:.3f} x {size[1] / 1000:.3f} um; "
                f"{args.lef} against {args.gds}, {len(args.lib)} Liberty views")
+    if args.supply_layer:
+        figures += (f"; supply pins {sorted(supplies)} in {sum(len(pins[pin]) for pin in supplies)} shapes on "
+                    f"{args.supply_layer} alone")
+    if args.obstructed:
+        layers = args.obstructed[0] if len(args.obstructed) == 1 else f"{args.obstructed[0]} to {args.obstructed[-1]}"
+        figures += f"; {layers} closed outside the pins"
     finish("ABSTRACT", name, faults, figures)
 
 
@@ -202,14 +235,30 @@ def shape_keys(layout, cell, index):
     return keys
 
 
+def layer_pairs(*layouts):
+    return sorted({(info.layer, info.datatype) for layout in layouts
+                   for info in (layout.get_info(index) for index in layout.layer_indexes())})
+
+
+def cell_keys(layout, cell, layers):
+    """{(layer, datatype): shape keys} of one cell's own shapes."""
+    found = {}
+    for layer, datatype in layers:
+        index = layout.find_layer(layer, datatype)
+        found[(layer, datatype)] = shape_keys(layout, cell, index) if index is not None else collections.Counter()
+    return found
+
+
 def merged(args):
-    """Each partition copy in the top's GDS against the partition's own GDS."""
+    """Each partition copy in the top's GDS against the partition's own GDS, and every cell against its sources."""
     top_layout = read_gds(args.top_gds)
     part_layout = read_gds(args.partition_gds)
+    libraries = [(pathlib.Path(path).name, read_gds(path)) for path in args.library_gds]
     top = single_top(top_layout, args.top, args.top_gds)
     partition = single_top(part_layout, args.cell, args.partition_gds)
-    if abs(top_layout.dbu - part_layout.dbu) > 1e-12:
-        raise CheckError(f"database units differ: {top_layout.dbu} and {part_layout.dbu}")
+    for layout in [part_layout] + [library for _, library in libraries]:
+        if abs(top_layout.dbu - layout.dbu) > 1e-12:
+            raise CheckError(f"database units differ: {top_layout.dbu} and {layout.dbu}")
     faults = []
     notes = []
 
@@ -219,50 +268,77 @@ def merged(args):
     copies = sum(count for (child, _), count in instances(top).items() if child == args.cell)
     if copies != args.copies:
         faults.append(f"{copies} placements of {args.cell} in {args.top}, {args.copies} expected")
-
-    # the partition's own shapes and placements
-    layers = {(info.layer, info.datatype) for layout in (top_layout, part_layout)
-              for info in (layout.get_info(index) for index in layout.layer_indexes())}
-    for layer, datatype in sorted(layers):
-        in_top = top_layout.find_layer(layer, datatype)
-        in_part = part_layout.find_layer(layer, datatype)
-        keys_top = shape_keys(top_layout, copy, in_top) if in_top is not None else collections.Counter()
-        keys_part = shape_keys(part_layout, partition, in_part) if in_part is not None else collections.Counter()
-        if keys_top != keys_part:
-            missing = sum((keys_part - keys_top).values())
-            extra = sum((keys_top - keys_part).values())
-            faults.append(f"{args.cell} on {layer}/{datatype}: {missing} shapes of the partition's GDS missing "
-                          f"from the top's copy, {extra} not in it")
     if instances(copy) != instances(partition):
         faults.append(f"the placements inside {args.cell} differ from the partition's GDS")
 
     # every cell below the partition, by merged geometry
+    layers = layer_pairs(top_layout, part_layout)
     below = set()
     for index in partition.called_cells():
         below.add(part_layout.cell(index).name)
-    doubled = []
     for name in sorted(below):
         theirs = part_layout.cell(name)
         ours = top_layout.cell(name)
         if ours is None:
             faults.append(f"cell {name} of the partition missing from the top's GDS")
             continue
-        for layer, datatype in sorted(layers):
+        for layer, datatype in layers:
             in_top = top_layout.find_layer(layer, datatype)
             in_part = part_layout.find_layer(layer, datatype)
             region_top = kdb.Region(ours.begin_shapes_rec(in_top)) if in_top is not None else kdb.Region()
             region_part = kdb.Region(theirs.begin_shapes_rec(in_part)) if in_part is not None else kdb.Region()
             if not (region_top ^ region_part).is_empty():
                 faults.append(f"cell {name} on {layer}/{datatype} differs between the top's and the partition's GDS")
-        raw_top = sum(ours.shapes(index).size() for index in top_layout.layer_indexes())
-        raw_part = sum(theirs.shapes(index).size() for index in part_layout.layer_indexes())
-        if raw_top != raw_part:
-            doubled.append((name, raw_top, raw_part))
+
+    # every cell shape for shape against each GDS that has it
+    # The kit's cells hold some shapes twice in the kit's own GDS, so a
+    # repeated shape is a fault only where the source holds it fewer times.
+    # The top cell has no source GDS: its DEF gives some router patches twice.
+    sources = [("the partition's GDS", part_layout)] + libraries
+    doubled = []
+    compared = 0
+    for cell in top_layout.each_cell():
+        if cell.cell_index() == top.cell_index():
+            continue
+        found = False
+        for label, source in sources:
+            theirs = source.cell(cell.name)
+            if theirs is None:
+                continue
+            found = True
+            pairs = layer_pairs(top_layout, source)
+            keys_top = cell_keys(top_layout, cell, pairs)
+            keys_source = cell_keys(source, theirs, pairs)
+            more = 0
+            for layer, datatype in pairs:
+                over = keys_top[(layer, datatype)] - keys_source[(layer, datatype)]
+                more += sum(count for key, count in over.items() if keys_source[(layer, datatype)][key])
+                extra = sum(count for key, count in over.items() if not keys_source[(layer, datatype)][key])
+                missing = sum((keys_source[(layer, datatype)] - keys_top[(layer, datatype)]).values())
+                if missing or extra:
+                    place = "the top's copy" if cell.name == args.cell else "the top's GDS"
+                    faults.append(f"{cell.name} on {layer}/{datatype}: {missing} shapes of {label} missing from "
+                                  f"{place}, {extra} not in it")
+            if more:
+                total_top = sum(sum(keys.values()) for keys in keys_top.values())
+                total_source = sum(sum(keys.values()) for keys in keys_source.values())
+                doubled.append(f"{cell.name} ({total_top} shapes against {total_source} in {label}, "
+                               f"{more} held more often)")
+        if found:
+            compared += 1
+            continue
+        repeated = sum(count - 1 for keys in cell_keys(top_layout, cell, layers).values()
+                       for count in keys.values() if count > 1)
+        if repeated:
+            doubled.append(f"{cell.name} ({repeated} shapes repeated, in no source GDS)")
     if doubled:
-        twice = sum(1 for _, raw_top, raw_part in doubled if raw_top == 2 * raw_part)
-        notes.append(f"{len(doubled)} of {len(below)} cells below {args.cell} have other shapes for the same "
-                     f"geometry in the top's GDS, {twice} of them every shape twice, such as {doubled[0][0]} "
-                     f"({doubled[0][1]} shapes against {doubled[0][2]})")
+        cells = len({entry.split(" ", 1)[0] for entry in doubled})
+        faults[:0] = [f"doubled shapes in {cells} of {top_layout.cells()} cells, such as {doubled[0]}"] + \
+            [f"doubled shapes in {entry}" for entry in doubled[1:]]
+    repeated = sum(count - 1 for keys in cell_keys(top_layout, top, layers).values()
+                   for count in keys.values() if count > 1)
+    if repeated:
+        notes.append(f"{args.top} repeats {repeated} shapes, as its DEF gives them")
 
     empty = sorted(cell.name for cell in top_layout.each_cell() if cell.is_empty())
     unexpected = sorted(set(empty) - set(args.empty))
@@ -271,7 +347,8 @@ def merged(args):
     for note in notes:
         print(f"note: {note}")
     figures = (f"{copies} placements of {args.cell}, its own shapes and {len(below)} cells below it as in "
-               f"{args.partition_gds}; empty cells {empty}")
+               f"{args.partition_gds}; {compared} cells shape for shape against their sources "
+               f"({len(sources)} GDS files); empty cells {empty}")
     finish("MERGED", args.top, faults, figures)
 
 
@@ -284,6 +361,9 @@ def main():
     check.add_argument("--gds", required=True)
     check.add_argument("--cell", required=True)
     check.add_argument("--lib", action="append", default=[], help="a Liberty view of the cell")
+    check.add_argument("--supply-layer", help="the one layer of the supply pins")
+    check.add_argument("--obstructed", action="append", default=[],
+                       help="a layer that obstructions and pins must cover over the whole outline")
     check = commands.add_parser("merged")
     check.add_argument("--top-gds", required=True)
     check.add_argument("--top", required=True)
@@ -291,6 +371,7 @@ def main():
     check.add_argument("--cell", required=True)
     check.add_argument("--copies", type=int, required=True)
     check.add_argument("--empty", action="append", default=[], help="a cell that may stand empty (no layout)")
+    check.add_argument("--library-gds", action="append", required=True, help="a cell library that the stream-out read")
     args = parser.parse_args()
     kind = args.command.upper()
     try:

@@ -2,6 +2,7 @@
 """Hand-off views of dpe_path and dpe_top from their routed databases, for make handoff."""
 
 import argparse
+import collections
 import concurrent.futures
 import datetime
 import hashlib
@@ -21,10 +22,14 @@ import kit  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
 PARTITION = "dpe_path"
+TOP = "dpe_top"
 LEVELS = ("dpe_path", "dpe_top")
 # sign-off's corners and the names of the views at each
 CORNERS = {"SS": "slow", "FF": "fast", "TT": "typical"}
 TOLERANCE_PS = 1.0
+# A view's scalar checks and the netlist's paths are sums of the same delays,
+# so they agree to the precision written; see the hand-off document.
+VIEW_ROUNDING_PS = 0.01
 SESSION_SECONDS = 3600
 KIT_LEFS = ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")
@@ -178,11 +183,13 @@ def corner_libraries(work, corner, extra=()):
 class Level:
     """One level's inputs, as the flow and sign-off leave them, and its hand-off folder."""
 
-    def __init__(self, name, work, signoff, out):
+    def __init__(self, name, work, signoff, out, own_views=None):
         self.name = name
         self.work = pathlib.Path(work).resolve()
-        self.results = self.work / "results" / "asap7" / name / "base"
+        # the top's final layout is the ECO stage's (flow/dpe_top/eco.mk)
+        self.results = self.work / "results" / "asap7" / name / ("eco" if name == "dpe_top" else "base")
         self.views = self.work / "views"
+        self.own_views = pathlib.Path(own_views).resolve() if own_views else None
         self.signoff = pathlib.Path(signoff).resolve()
         self.out = out / name
 
@@ -214,7 +221,7 @@ def levels(args):
     out = pathlib.Path(args.out).resolve()
     return out, {
         "dpe_path": Level("dpe_path", args.path_work, args.path_signoff, out),
-        "dpe_top": Level("dpe_top", args.top_work, args.top_signoff, out),
+        "dpe_top": Level("dpe_top", args.top_work, args.top_signoff, out, args.top_views),
     }
 
 
@@ -252,6 +259,7 @@ def stage(args):
     path, top = level["dpe_path"], level["dpe_top"]
     record = {}
     inputs = {}
+    (out / "work" / "views").mkdir(parents=True, exist_ok=True)
 
     def note(role, file):
         inputs[role] = {"path": str(file), "sha256": sha256(file)}
@@ -274,6 +282,27 @@ def stage(args):
     # top: GDS with the partitions merged
     note("dpe_top odb", top.odb())
     copy(note("dpe_top gds", top.gds()), top.out / "dpe_top.gds", record)
+
+    # the top's own abstract and timing views, written from this database
+    written = {}
+    for line in need(top.own_views / "inputs.sha256", "digests of the top views' inputs").read_text().splitlines():
+        digest, _, source = line.partition("  ")
+        written[pathlib.Path(source).name] = digest
+    read = {"6_final.odb": inputs["dpe_top odb"]["sha256"], "6_final.spef": sha256(top.spef("SS"))}
+    for view in CORNERS.values():
+        read[f"{PARTITION}_{view}.lib"] = inputs[f"dpe_top {view} partition lib"]["sha256"]
+    for name, ours in read.items():
+        if written.get(name) != ours:
+            raise HandoffError(f"the top's own views in {top.own_views} were written from another {name} "
+                               f"({written.get(name, 'none')[:12]}, the hand-off's {ours[:12]})")
+    copy(note("dpe_top lef", need(top.own_views / "dpe_top.lef", "top abstract")), top.out / "dpe_top.lef", record)
+    for view in CORNERS.values():
+        for suffix in ("", "_early"):
+            name = f"dpe_top_{view}{suffix}.lib"
+            copy(note(f"dpe_top {view}{suffix} lib", need(top.own_views / name, f"top {view}{suffix} view")),
+                 top.out / name, record)
+        sdc = need(top.own_views / f"dpe_top_views_{view}.sdc", f"constraints of the top's {view} view")
+        shutil.copyfile(note(f"dpe_top {view} view constraints", sdc), out / "work" / "views" / sdc.name)
 
     # Parasitics at each corner. The kit has one set of extraction rules, so
     # every corner gets the same extraction.
@@ -545,6 +574,299 @@ def one_read_lvs(args):
     return result["verdict"] == "PASS"
 
 
+# the top's own timing views against its netlist
+
+def liberty_ports(path, cell):
+    """[(name, direction, (from, to) or None)] of one cell's pins and buses, in the file's order."""
+    text = need(path, "Liberty view").read_text()
+    found = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(cell), text)
+    if not found:
+        raise HandoffError(f"{path} has no cell {cell}")
+    types = {match.group(1): (int(match.group(2)), int(match.group(3))) for match in re.finditer(
+        r'type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)\s*;', text)}
+    ports = []
+    depth = 0
+    body = text[found.end():]
+    for match in re.finditer(r'\b(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)\s*\{|\{|\}', body):
+        if match.group(1) and depth == 0:
+            head = body[match.end():match.end() + 300]
+            direction = re.search(r"direction\s*:\s*(\w+)", head)
+            if not direction:
+                raise HandoffError(f"{path}: pin {match.group(2)} has no direction")
+            width = None
+            if match.group(1) == "bus":
+                bus_type = re.search(r'bus_type\s*:\s*"?(\w+)"?', head)
+                if not bus_type or bus_type.group(1) not in types:
+                    raise HandoffError(f"{path}: bus {match.group(2)} has no type")
+                width = types[bus_type.group(1)]
+            ports.append((match.group(2), direction.group(1), width))
+        if match.group(0).endswith("{"):
+            depth += 1
+        else:
+            depth -= 1
+            if depth < 0:
+                break
+    if not ports:
+        raise HandoffError(f"{path} gives {cell} no pins")
+    return ports
+
+
+def view_wrapper(lib, cell, target):
+    """A netlist whose ports are wired straight to one instance of the view, so the same constraints apply."""
+    ports = liberty_ports(lib, cell)
+    lines = [f"module {cell}_view ({', '.join(name for name, _, _ in ports)});"]
+    for name, direction, width in ports:
+        lines.append(f"  {direction} {'' if width is None else f'[{width[0]}:{width[1]}] '}{name};")
+    lines.append(f"  {cell} u_view (" + ", ".join(f".{name}({name})" for name, _, _ in ports) + ");")
+    lines.append("endmodule")
+    target.write_text("\n".join(lines) + "\n")
+    return f"{cell}_view"
+
+
+def output_resistances(spef):
+    """{output port: ohms from its driver to the pin} along the net's resistor tree in the SPEF."""
+    resistances = {}
+    unit = None
+    net = None
+    with open(need(spef, "SPEF")) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*R_UNIT":
+                unit = float(words[1]) * {"OHM": 1.0, "KOHM": 1e3}[words[2]]
+            elif words[0] == "*D_NET":
+                net = {"ports": [], "drivers": [], "edges": collections.defaultdict(list), "section": None}
+            elif net is None:
+                continue
+            elif words[0] in ("*CONN", "*CAP", "*RES"):
+                net["section"] = words[0]
+            elif words[0] == "*END":
+                for port in net["ports"]:
+                    if len(net["drivers"]) != 1:
+                        raise HandoffError(f"{spef}: output {port} has {len(net['drivers'])} drivers")
+                    resistances[port] = tree_path(net["edges"], net["drivers"][0], port, spef) * unit
+                net = None
+            elif net["section"] == "*CONN" and words[0] == "*P" and words[2] == "O":
+                net["ports"].append(words[1])
+            elif net["section"] == "*CONN" and words[0] == "*I" and words[2] == "O":
+                net["drivers"].append(words[1])
+            elif net["section"] == "*RES":
+                net["edges"][words[1]].append((words[2], float(words[3])))
+                net["edges"][words[2]].append((words[1], float(words[3])))
+    if unit is None:
+        raise HandoffError(f"{spef} has no *R_UNIT")
+    return resistances
+
+
+def tree_path(edges, start, end, spef):
+    """Resistance along the one path between two nodes of a resistor tree."""
+    reached = {start: 0.0}
+    queue = [start]
+    while queue:
+        node = queue.pop()
+        for other, ohms in edges[node]:
+            if other not in reached:
+                reached[other] = reached[node] + ohms
+                queue.append(other)
+    if end not in reached:
+        raise HandoffError(f"{spef}: no resistor path from {start} to {end}")
+    return reached[end]
+
+
+def port_figures(lines, log):
+    """{label: {port: (direction, setup, hold)}} and {output: load fF} from a session's PORT, SLACK and LOAD lines.
+
+    An input's SLACK lines go in as the figures of labels ideal and driven."""
+    figures = collections.defaultdict(dict)
+    loads = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["SLACK"]:
+            if len(words) != 5:
+                raise HandoffError(f"unparsed line of {log}: {line}")
+            figures[words[1]][words[2]] = ("input", *(None if "INF" in value.upper() else float(value)
+                                                      for value in words[3:]))
+        elif words[:1] == ["PORT"]:
+            if len(words) != 6:
+                raise HandoffError(f"unparsed line of {log}: {line}")
+            figures[words[1]][words[2]] = (words[3], *(None if value == "none" else float(value)
+                                                        for value in words[4:]))
+        elif words[:1] == ["LOAD"]:
+            loads[words[1]] = float(words[2])
+    if not figures.get("underated"):
+        raise HandoffError(f"{log} gives no port figures")
+    return figures, loads
+
+
+# For each figure, how much later (setup) or earlier (hold) a view lets the chip be than the netlist does.
+OPTIMISM = {("input", 0): 1, ("input", 1): -1, ("output", 0): -1, ("output", 1): 1}
+
+
+def budget_driver(level):
+    """The driving cell of the level's port budgets."""
+    for port in kit.level_limits(level).get("timing", {}).get("port", []):
+        if port.get("name") == "*" and port.get("driver"):
+            return port["driver"]
+    raise HandoffError(f"the limits of {level} give no driver for every port")
+
+
+def read_view(work, label, corner, netlist, spef, sdc, libraries, blocks, view, early, cell, driver):
+    """The netlist and the view in sta under the same constraints, each port's setup and hold compared."""
+    work = pathlib.Path(work)
+    wrapper = work / f"{cell}_{CORNERS[corner]}_view.v"
+    top = view_wrapper(view, cell, wrapper)
+    sessions = {}
+    for side, environment in (
+            ("netlist", {"HANDOFF_LIBRARIES": tcl_list(libraries), "HANDOFF_NETLIST": str(need(netlist, "netlist")),
+                         "HANDOFF_TOP": cell, "HANDOFF_SPEF": str(need(spef, "SPEF")), "HANDOFF_BLOCKS": blocks}),
+            ("view", {"HANDOFF_LIBRARIES": tcl_list(libraries + [need(view, "view")]),
+                      "HANDOFF_EARLY_LIBRARIES": tcl_list([need(early, "early view")]), "HANDOFF_NETLIST": str(wrapper),
+                      "HANDOFF_TOP": top, "HANDOFF_SPEF": "", "HANDOFF_BLOCKS": ""})):
+        log = work / f"{cell}_{CORNERS[corner]}_{side}.view.log"
+        lines, seconds = run_session(sta(), HERE / "read_back.tcl", {
+            **environment, "HANDOFF_SDC": str(need(sdc, "view constraints")), "HANDOFF_DRIVER": driver}, log)
+        warned = [line for line in lines if WARNING.match(line) and not KIT_WARNING.match(line)]
+        if warned:
+            raise HandoffError(f"the {side} session warned ({warned[0]}), see {log}")
+        sessions[side] = (*port_figures(lines, log), seconds)
+
+    flat, loads, _ = sessions["netlist"]
+    modelled, _, _ = sessions["view"]
+    resistances = output_resistances(spef)
+    faults = []
+    rows = []
+    for port in sorted(set(flat["underated"]) | set(modelled["underated"])):
+        ours = flat["underated"].get(port)
+        theirs = modelled["underated"].get(port)
+        if ours is None or theirs is None:
+            present = ours or theirs
+            if present[1:] != (None, None):
+                faults.append(f"{port}: {'in the netlist' if ours else 'in the view'} only, with figures")
+            continue
+        direction = ours[0]
+        if direction != theirs[0]:
+            faults.append(f"{port}: {direction} in the netlist, {theirs[0]} in the view")
+            continue
+        if direction == "clock":
+            continue
+        if direction == "output" and port not in resistances:
+            faults.append(f"{port}: no driver-to-pin resistance in {spef}")
+            continue
+        ohms = resistances.get(port, 0.0) if direction == "output" else 0.0
+        tolerance = ohms * loads.get(port, 0.0) * 1e-3 + VIEW_ROUNDING_PS
+        row = {"port": port, "direction": direction, "ohms": round(ohms, 1), "tolerance_ps": round(tolerance, 3)}
+        for index, word in enumerate(("setup", "hold")):
+            if (ours[1 + index] is None) != (theirs[1 + index] is None):
+                side = "netlist" if theirs[1 + index] is None else "view"
+                faults.append(f"{port}: {word} only in the {side}")
+                continue
+            if ours[1 + index] is None:
+                continue
+            difference = theirs[1 + index] - ours[1 + index]
+            row[word] = {"netlist_ps": ours[1 + index], "view_ps": theirs[1 + index], "difference_ps": difference}
+            derated = (flat["derated"].get(port, (None, None, None))[1 + index],
+                       modelled["derated"].get(port, (None, None, None))[1 + index])
+            if None not in derated:
+                row[word]["derated_optimism_ps"] = OPTIMISM[(direction, index)] * (derated[1] - derated[0])
+            slacks = [session[label].get(port, (None, None, None))[1 + index] for session in (flat, modelled)
+                      for label in ("ideal", "driven")]
+            if direction == "input" and None not in slacks:
+                row[word]["driver_optimism_ps"] = (slacks[3] - slacks[2]) - (slacks[1] - slacks[0])
+            if not abs(difference) <= tolerance:
+                faults.append(f"{port} {word}: view {theirs[1 + index]:.3f} ps, netlist {ours[1 + index]:.3f} ps, "
+                              f"{difference:+.3f} ps against a tolerance of {tolerance:.3f} ps")
+        rows.append(row)
+    if not any("setup" in row or "hold" in row for row in rows):
+        faults.append("no port with a figure on both sides")
+
+    def worst(word, key="difference_ps", absolute=True):
+        found = [(abs(row[word][key]) if absolute else row[word][key], row["port"]) for row in rows
+                 if word in row and key in row[word]]
+        return max(found) if found else (float("nan"), "-")
+
+    # What a chip that times the view with the grade derates must add. The
+    # budget's driver counts where it makes the view optimistic, since a
+    # stronger one, which the budget allows, brings the edge back to ideal.
+    margins = {}
+    for row in rows:
+        for word in ("setup", "hold"):
+            if word in row and "derated_optimism_ps" in row[word]:
+                total = row[word]["derated_optimism_ps"] + max(row[word].get("driver_optimism_ps") or 0.0, 0.0)
+                key = f"{row['direction']} {word}"
+                margins[key] = max(margins.get(key, (float("-inf"), "-")), (total, row["port"]))
+    lacking = sorted({"input setup", "input hold", "output setup", "output hold"} - set(margins))
+    if lacking:
+        faults.append(f"no derated figures for {lacking}")
+
+    return {"check": "view", "name": label, "corner": corner, "ports": len(rows),
+            "worst_setup": worst("setup"), "worst_hold": worst("hold"),
+            "derated_setup": worst("setup", "derated_optimism_ps", False),
+            "derated_hold": worst("hold", "derated_optimism_ps", False),
+            "driver_setup": worst("setup", "driver_optimism_ps", False),
+            "driver_hold": worst("hold", "driver_optimism_ps", False),
+            "margins": margins,
+            "largest_tolerance_ps": max((row["tolerance_ps"] for row in rows), default=0.0),
+            "seconds": round(sum(session[2] for session in sessions.values())),
+            "verdict": "FAIL" if faults else "PASS", "faults": faults, "rows": rows}
+
+
+def show_view(result):
+    print(f"{result['name']:<22} {result['ports']:>5} {result['worst_setup'][0]:>9.3f} {result['worst_setup'][1]:<16}"
+          f" {result['worst_hold'][0]:>9.3f} {result['worst_hold'][1]:<16} {result['largest_tolerance_ps']:>8.3f}"
+          f" {result['seconds']:>5}  {result['verdict']}")
+    for fault in result["faults"][:3]:
+        print(f"  fault: {fault}")
+
+
+def views(args):
+    out, level = levels(args)
+    top = level[TOP]
+    work_folder = out / "work" / "views"
+    driver = budget_driver(TOP)
+    work = []
+    for corner, view in CORNERS.items():
+        label = f"{TOP} {view}"
+        work.append((label, lambda corner=corner, view=view, label=label: read_view(
+            work_folder, label, corner, top.out / f"{TOP}.v", top.out / f"{TOP}_{view}.spef",
+            work_folder / f"{TOP}_views_{view}.sdc", top.libraries(out / "work", corner), PARTITION,
+            top.out / f"{TOP}_{view}.lib", top.out / f"{TOP}_{view}_early.lib", TOP, driver)))
+    results = parallel(args.jobs, work)
+    ordered = [results[label] for label, _ in work]
+    (out / "work" / "views.json").write_text(json.dumps(ordered, indent=1) + "\n")
+    print(f"{'view read-back':<22} {'ports':>5} {'setup ps':>9} {'port':<16} {'hold ps':>9} {'port':<16}"
+          f" {'tol. ps':>8} {'s':>5}  verdict")
+    for result in ordered:
+        show_view(result)
+    print(f"\n{'margins ps':<22} {'derates, setup':>15} {'hold':>6} {'driver, setup':>14} {'hold':>6}"
+          f" {'inputs, setup':>14} {'hold':>6} {'outputs, setup':>15} {'hold':>6}")
+    for result in ordered:
+        margins = result["margins"]
+        print(f"{result['name']:<22} {result['derated_setup'][0]:>15.1f} {result['derated_hold'][0]:>6.1f}"
+              f" {result['driver_setup'][0]:>14.1f} {result['driver_hold'][0]:>6.1f}"
+              + "".join(f" {margins[key][0]:>{width}.1f}" for key, width in
+                        (("input setup", 14), ("input hold", 6), ("output setup", 15), ("output hold", 6))))
+    failed = [result["name"] for result in ordered if result["verdict"] != "PASS"]
+    if failed:
+        raise HandoffError(f"{len(failed)} of {len(ordered)} view read-backs failed: {', '.join(failed)}")
+    print(f"HANDOFF_VIEWS PASS: {len(ordered)} corners; every port's setup and hold within its tolerance, at most "
+          f"{max(result['worst_setup'][0] for result in ordered):.3f} ps for setup and "
+          f"{max(result['worst_hold'][0] for result in ordered):.3f} ps for hold")
+
+
+def one_read_view(args):
+    work = pathlib.Path(args.out)
+    work.mkdir(parents=True, exist_ok=True)
+    result = read_view(work, args.top, args.corner, args.netlist, args.spef, args.sdc,
+                       corner_libraries(work, args.corner, args.library), " ".join(args.block), args.view,
+                       args.early, args.top, args.driver)
+    (work / "view.json").write_text(json.dumps(result, indent=1) + "\n")
+    show_view(result)
+    print(f"HANDOFF_VIEWS {result['verdict']} {args.top} {args.corner}"
+          + (f": {result['faults'][0]}" if result["faults"] else ""))
+    return result["verdict"] == "PASS"
+
+
 # manifest
 
 def git(*words):
@@ -579,8 +901,9 @@ def manifest(args):
     out, level = levels(args)
     staged = json.loads((out / "work" / "inputs.json").read_text())
     read_backs = json.loads((out / "work" / "read_back.json").read_text())
+    view_read_backs = json.loads(need(out / "work" / "views.json", "view read-back").read_text())
     changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line.strip()]
-    checks = {name: verdict(out / "work" / f"{name}.log") for name in ("abstract", "merged")}
+    checks = {name: verdict(out / "work" / f"{name}.log") for name in ("abstract", "top_abstract", "merged", "views")}
     for name in LEVELS:
         checks[f"{name} trunk"] = verdict(out / name / f"{name}_trunk.rpt")
     signoff = {}
@@ -610,6 +933,7 @@ def manifest(args):
         "signoff": signoff,
         "checks": checks,
         "read_back": read_backs,
+        "view_read_back": view_read_backs,
         "files": files,
     }
     (out / "manifest.json").write_text(json.dumps(document, indent=1) + "\n")
@@ -622,15 +946,18 @@ def manifest(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("stage", "write", "check", "manifest", "read-back", "read-lvs"))
+    parser.add_argument("step", choices=("stage", "write", "check", "views", "manifest", "read-back", "read-lvs",
+                                         "read-view"))
     parser.add_argument("--path-work", default=str(ROOT / "build" / "dpe_path"))
     parser.add_argument("--top-work", default=str(ROOT / "build" / "dpe_top"))
     parser.add_argument("--path-signoff", default=str(ROOT / "build" / "signoff" / "dpe_path"))
     parser.add_argument("--top-signoff", default=str(ROOT / "build" / "signoff" / "dpe_top"))
+    parser.add_argument("--top-views", default=str(ROOT / "build" / "dpe_top" / "own_views"),
+                        help="the top's own abstract and timing views")
     parser.add_argument("--out", default=str(ROOT / "build" / "handoff"))
     parser.add_argument("--run", default="", help="the run whose databases are handed off")
     parser.add_argument("--jobs", type=int, default=4, help="tool sessions at once, one thread each")
-    one = parser.add_argument_group("read-back and read-lvs of named files, into --out")
+    one = parser.add_argument_group("read-back, read-lvs and read-view of named files, into --out")
     one.add_argument("--top")
     one.add_argument("--netlist")
     one.add_argument("--spef")
@@ -641,19 +968,27 @@ def main():
     one.add_argument("--library", action="append", default=[], help="Liberty beside the kit's")
     one.add_argument("--lef", action="append", default=[], help="LEF beside the kit's")
     one.add_argument("--cells", help="read-back: instance count; read-lvs: cell counts (JSON)")
+    one.add_argument("--view", help="read-view: the timing view")
+    one.add_argument("--early", help="read-view: its early companion")
+    one.add_argument("--block", action="append", default=[],
+                     help="read-view: a block cell whose clock pins' own uncertainty the view can't carry")
+    one.add_argument("--driver", default="BUFx2_ASAP7_75t_R", help="read-view: the budget's driving cell")
     args = parser.parse_args()
-    steps = {"stage": stage, "write": write, "check": check, "manifest": manifest}
+    steps = {"stage": stage, "write": write, "check": check, "views": views, "manifest": manifest}
     try:
         if args.step == "read-back":
             args.cells = int(args.cells) if args.cells else None
             passed = one_read_back(args)
         elif args.step == "read-lvs":
             passed = one_read_lvs(args)
+        elif args.step == "read-view":
+            passed = one_read_view(args)
         else:
             steps[args.step](args)
             passed = True
     except (HandoffError, kit.CheckError, OSError, ValueError, KeyError) as error:
-        name = {"read-back": "READBACK", "read-lvs": "LVS_NETLIST"}.get(args.step, args.step.upper())
+        name = {"read-back": "READBACK", "read-lvs": "LVS_NETLIST", "read-view": "VIEWS"}.get(args.step,
+                                                                                             args.step.upper())
         print(f"HANDOFF_{name} FAIL: {error}")
         sys.exit(1)
     sys.exit(0 if passed else 1)
