@@ -36,23 +36,32 @@ $(TOP_RESULTS)/6_final.odb:
 
 top-eco-patch: $(ECO_RESULTS)/eco_edits.tcl
 
+# One routing pass: the nets of FLAGS routed from a DEF with every other net held, then spliced
+eco_route_pass = openroad -no_init -no_splash -exit -python flow/dpe_top/eco_route.py hold --odb $(2) $(3) \
+	  --out $(ECO_RESULTS)/5_eco_held_$(1).def > $(ECO_LOGS)/5_eco_hold_$(1).log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/5_eco_hold_$(1).log; exit 1; }; \
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route_$(1) \
+	  ECO_HELD_DEF=$(ECO_RESULTS)/5_eco_held_$(1).def ECO_SCRATCH=$(ECO_RESULTS)/5_eco_scratch_$(1).odb \
+	  ECO_ROUTE_DRC=$(ECO_REPORTS)/5_eco_route_$(1)_drc.rpt || exit 1; \
+	openroad -no_init -no_splash -exit -python flow/dpe_top/eco_route.py splice --odb $(2) \
+	  --scratch $(ECO_RESULTS)/5_eco_scratch_$(1).odb --drc-report $(ECO_REPORTS)/5_eco_route_$(1)_drc.rpt \
+	  --out $(ECO_RESULTS)/5_eco_route_$(1).odb > $(ECO_LOGS)/5_eco_splice_$(1).log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/5_eco_splice_$(1).log; exit 1; }; \
+	grep "^ECO_ROUTE" $(ECO_LOGS)/5_eco_splice_$(1).log
+
 # placement of the new cells, routing of the touched nets, supply pins
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_edits.tcl flow/dpe_top/eco.tcl flow/dpe_top/supply_pins.tcl \
-    flow/dpe_top/eco_route.py flow/dpe_top/eco_route.tcl flow/dpe_top/eco_fill.tcl
+    flow/dpe_top/eco_route.py flow/dpe_top/eco_route.tcl flow/dpe_top/eco_fill.tcl \
+    flow/dpe_top/eco_free_nets.txt flow/dpe_top/eco_fix_nets.txt
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl
-	openroad -no_init -no_splash -exit -python flow/dpe_top/eco_route.py hold --odb $(ECO_RESULTS)/5_eco_place.odb \
-	  --patch $(ECO_REPORTS)/eco_patch.json --out $(ECO_RESULTS)/5_eco_held.def > $(ECO_LOGS)/5_eco_hold.log 2>&1 \
-	  || { tail -5 $(ECO_LOGS)/5_eco_hold.log; exit 1; }
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
-	  ECO_HELD_DEF=$(ECO_RESULTS)/5_eco_held.def
-	openroad -no_init -no_splash -exit -python flow/dpe_top/eco_route.py splice --odb $(ECO_RESULTS)/5_eco_place.odb \
-	  --scratch $(ECO_RESULTS)/5_eco_scratch.odb --drc-report $(ECO_REPORTS)/5_eco_route_drc.rpt \
-	  --out $(ECO_RESULTS)/5_eco_route.odb > $(ECO_LOGS)/5_eco_splice.log 2>&1 \
-	  || { tail -5 $(ECO_LOGS)/5_eco_splice.log; exit 1; }
-	@grep "^ECO_ROUTE" $(ECO_LOGS)/5_eco_splice.log
+	$(call eco_route_pass,1,$(ECO_RESULTS)/5_eco_place.odb,--patch $(ECO_REPORTS)/eco_patch.json \
+	  --free flow/dpe_top/eco_free_nets.txt)
+	$(call eco_route_pass,2,$(ECO_RESULTS)/5_eco_route_1.odb,--patch $(ECO_REPORTS)/eco_patch.json \
+	  --listed-only --free flow/dpe_top/eco_fix_nets.txt)
+	cp $(ECO_RESULTS)/5_eco_route_2.odb $(ECO_RESULTS)/5_eco_route.odb
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpe_top/eco_fill.tcl RUN_LOG_NAME_STEM=5_eco_fill
 
 top-eco: $(ECO_RESULTS)/6_1_fill.odb

@@ -4,7 +4,8 @@
 The detailed router rips up and routes every net that it reads with wiring, and on the placed
 database it failed while writing pin access. So 'hold' writes a DEF in which every other routed net
 is a special net of fixed shapes, eco_route.tcl routes the rest from that DEF, and 'splice' copies
-their wiring into the placed database.
+their wiring into the placed database. The router keeps no corner spacing to held shapes, so the
+nets near the new cells, and those named in eco_free_nets.txt, are routed again as well.
 """
 
 import argparse
@@ -18,7 +19,8 @@ import odb
 DECODER = odb.dbWireDecoder
 WIRE_RECT = 14
 WIRE_OPCODE_MASK = 0x1F
-NEW_CELL_MARGIN_UM = 0.1
+# Nets with M1 to M4 wiring within this distance of a new cell are routed again.
+FREE_MARGIN_UM = 2.0
 
 
 class RouteError(Exception):
@@ -53,9 +55,9 @@ def over_cells(shapes, cells, region):
     for layer, x0, y0, x1, y1 in shapes:
         if x1 is None:
             continue
-        if layer.getType() == "ROUTING" and layer.getRoutingLevel() > 2:
+        if layer.getType() == "ROUTING" and layer.getRoutingLevel() > 4:
             continue
-        if layer.getType() == "CUT" and layer.getName() not in ("V1", "V2"):
+        if layer.getType() == "CUT" and layer.getName() not in ("V1", "V2", "V3"):
             continue
         if x1 <= region[0] or x0 >= region[2] or y1 <= region[1] or y0 >= region[3]:
             continue
@@ -64,12 +66,11 @@ def over_cells(shapes, cells, region):
     return False
 
 
-def hold(block, cells):
-    """Every routed signal net becomes a special net of fixed shapes: segments and via layers.
-
-    A net with M1 or M2 wiring over a new cell is routed again instead, since its wire can lie
-    on the new cell's pins."""
-    region = (min(c[0] for c in cells), min(c[1] for c in cells), max(c[2] for c in cells), max(c[3] for c in cells))
+def hold(block, cells, also_free):
+    """Every routed signal net becomes a special net of fixed shapes, unless it has M1 to M4 wiring
+    near a new cell, where it is routed again."""
+    region = (min(c[0] for c in cells), min(c[1] for c in cells), max(c[2] for c in cells),
+              max(c[3] for c in cells)) if cells else (0, 0, 0, 0)
     held = []
     freed = []
     for net in block.getNets():
@@ -79,7 +80,7 @@ def hold(block, cells):
             continue
         shapes = shapes_of(wire)
         odb.dbWire_destroy(wire)
-        if over_cells(shapes, cells, region):
+        if net.getName() in also_free or (cells and over_cells(shapes, cells, region)):
             freed.append(net.getName())
             continue
         swire = odb.dbSWire_create(net, "FIXED")
@@ -164,7 +165,7 @@ def hold_command(args):
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
     block = database.getChip().getBlock()
-    margin = int(NEW_CELL_MARGIN_UM * block.getDbUnitsPerMicron())
+    margin = int(FREE_MARGIN_UM * block.getDbUnitsPerMicron())
     cells = []
     for name in json.loads(pathlib.Path(args.patch).read_text())["cells_added"]:
         inst = block.findInst(name)
@@ -172,7 +173,19 @@ def hold_command(args):
             raise RouteError(f"no new cell {name} in {args.odb}")
         box = inst.getBBox()
         cells.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
-    held, freed = hold(block, cells)
+    if args.listed_only:
+        cells = []
+    if args.keep_wiring:
+        held, freed = [], []
+    else:
+        also_free = set()
+        if args.free:
+            also_free = {line.split("#")[0].strip() for line in pathlib.Path(args.free).read_text().splitlines()}
+            also_free.discard("")
+            missing = sorted(name for name in also_free if block.findNet(name) is None)
+            if missing:
+                raise RouteError(f"{args.free} names nets that the layout lacks: {missing[:5]}")
+        held, freed = hold(block, cells, also_free)
     routed = sorted(net.getName() for net in block.getNets()
                     if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
                     and sum(1 for _ in net.getITerms()) + sum(1 for _ in net.getBTerms()) > 1)
@@ -223,6 +236,9 @@ def main():
     hold_parser.add_argument("--odb", required=True)
     hold_parser.add_argument("--patch", required=True, help="the patch's report, for its new cells")
     hold_parser.add_argument("--out", required=True)
+    hold_parser.add_argument("--keep-wiring", action="store_true", help="write every routed net as it is")
+    hold_parser.add_argument("--free", help="a file of further nets to route again, one a line")
+    hold_parser.add_argument("--listed-only", action="store_true", help="route again only the listed nets")
     splice_parser = commands.add_parser("splice", help="the scratch routing copied into the placed database")
     splice_parser.add_argument("--odb", required=True)
     splice_parser.add_argument("--scratch", required=True)

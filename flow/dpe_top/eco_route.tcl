@@ -8,5 +8,5 @@ read_def $::env(ECO_HELD_DEF)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 global_route -allow_congestion -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $::env(RESULTS_DIR)/5_eco_scratch.odb
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+write_db $::env(ECO_SCRATCH)
