@@ -107,7 +107,15 @@ pins. At the top, M7 straps every 10.8 um land on those pins, and an M8
 and M9 mesh carries the whole die, with a 1.8 um strap of each rail
 every 6 um on both layers.
 
-The chip connects its supply to the block's M9 straps. The sign-off
+The chip connects its supply to the block's M9 straps, which are the
+top's supply pins: from release 1.1 the database, the GDS's pin shapes
+and labels (layers 90/251 and 90/2) and the abstract give ``VDD`` and
+``VSS`` as one pin each, with a port on each of the 109 straps (54 of
+``VDD``, 55 of ``VSS``). The grid's ends at the die edge on M1, M2, M5,
+M6 and M8 are no longer pins. The abstract closes M1 to M8 over the
+whole outline and M9 outside the straps, and leaves V9 and the layers
+above open, so the chip lands its supply on the straps from above and
+routes nothing over the block. The sign-off
 analysis feeds each rail at one point every 40 um on its M9 straps:
 VDD on a 40 um lattice starting at (20, 20) um and VSS on the same
 lattice moved by 20 um in x and y, each point moved in x onto the
@@ -312,6 +320,46 @@ uncertainty in place of 30 and 8 ps. A flat analysis of the top with the
 partition's netlist and parasitics needs no such margin and reads the
 derates itself (``make check-flat_timing``).
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the RTL of the status receiver only (design review
+C6), and its layout is that of release 1.0 with a patch. ``make
+top-final`` still builds the released layout, the base: the top's flow
+reads ``rtl/`` with each file of ``flow/dpe_top/base`` in place of its
+namesake, and that folder keeps the status receiver as released, so
+the base's synthesis gives the same database as release 1.0's. ``make
+top-eco-final`` then takes the base to the current RTL
+(``flow/dpe_top/eco.mk``):
+
+#. The current RTL is synthesised in the flow's ``eco`` variant; its
+   netlist is the one that sign-off compares the layout with.
+#. ``eco_patch.py`` compares the two syntheses endpoint by endpoint,
+   first by structure and then by 4,096 random patterns on the
+   registers and inputs, and copies the fan-in cone of every changed
+   endpoint into the base database. New registers join the leaf clock
+   net of a register of the same clock in their cone. Base cells that
+   drive nothing after the patch are removed, and each new cell takes
+   the place of fill, so no base cell moves.
+#. ``eco_route.py`` and ``eco_route.tcl`` route again only the nets whose
+   pins changed, those with M1 to M4 wiring within 2 um of a new cell
+   and those that ``eco_free_nets.txt`` names. Every other net is held
+   as fixed shapes in a scratch copy, and the new wiring is copied back
+   and checked shape for shape. A second pass routes the nets of
+   ``eco_fix_nets.txt`` alone in the same way. The router keeps no
+   corner spacing to held wiring, and both lists hold the nets of the
+   corner-spacing errors that sign-off found in earlier rounds (run
+   r18-eco).
+#. Fill closes the gaps, the supply pins are put on the M9 straps, and
+   the flow's final report and the project's stream-out write the
+   database, netlist, parasitics and GDS.
+
+The top's sign-off compares the result with the base under
+``[frozen]`` (ports, pins, pin order, outline, placement and clock
+tree, with the removed cells and the two new clock sinks listed) and
+proves it equivalent to the current RTL's synthesis. Run r18-eco gives
+what the patch changed.
+
 Hand-off views
 --------------
 
@@ -327,7 +375,11 @@ netlist                            dpe_path     gate-level simulation and flat t
 Liberty, slow, fast, typical       dpe_path     timing of the copies at the top (slow for setup, fast
                                                 for hold, typical for power)
 SPEF, one for each RC corner       dpe_path     flat timing of the top with the partition's parasitics
-GDS with the partitions            dpe_top      the layout that the chip places
+GDS with the partitions            dpe_top      the layout that the chip places, each cell's shapes once
+LEF abstract, supply on M9         dpe_top      placing the block in the chip: outline, signal pins, the
+                                                M9 straps as supply pins, M1 to M9 closed outside them
+Liberty, slow, fast, typical,      dpe_top      timing the block in the chip without its netlist, with
+late and early                                  the margins that the hand-off document gives
 netlist with physical cells        dpe_top      layout-versus-schematic (taps, fill, decap and ties
                                                 included)
 netlist without physical cells     dpe_top      simulation, equivalence and timing
@@ -353,32 +405,36 @@ share of the static drop, which assumes 1.2 mW on every active macro.
 Open items
 ----------
 
-* Both levels read SIGNOFF PASS in the clean run of commit ec65d5e
-  (run r17-clean), every own check passes there, the top's clock-trunk
-  report among them, and ``signoff run --release`` passes at both
-  levels. The sign-off list has no open row.
+* Release 1.1 is not yet cut: its run from a fresh clone (``make
+  signoff``, ``make handoff`` and ``signoff run --release`` at both
+  levels) has not been made. On the working build of the ECO (run
+  r18-eco) both levels read SIGNOFF PASS, the top with ``[frozen]``
+  and equivalence, and every own check passes; the last state signed
+  off from a fresh clone is commit ec65d5e (run r17-clean). The
+  sign-off list has no open row.
+* The ECO's routing lists (``flow/dpe_top/eco_free_nets.txt`` and
+  ``eco_fix_nets.txt``) come from sign-off's routing reports of earlier
+  rounds on this layout; another patch needs rounds of its own, since
+  the router keeps no corner spacing to the wiring it holds.
 * The top's hold slack is +3.5 ps at the fast corner, alone and in flat
-  timing across the levels (run r17-clean), and its hold buffers
+  timing across the levels (run r18-eco), and its hold buffers
   (4,647) mostly serve shift paths from one clock section to the next.
-* In the top's GDS, 225 of the 228 cells below ``dpe_path`` carry every
-  shape twice (the hand-off's layout check). The stream-out reads the
-  kit's cell library and then the partition's GDS, which holds the same
-  standard cells, and KLayout's default on a cell of an existing name
-  adds the shapes to it: ``AND2x2_ASAP7_75t_L`` has 80 shapes in the
-  kit's GDS and 160 after both are read. The doubled shapes lie on each
-  other; sign-off's DRC and LVS passed on the GDS.
 * In release 1.0 an APB reset alone sets IRQ_STATUS.FRAME_DONE
   although no frame completed, so software on release 1.0 should clear
   the bit after an APB reset. Release 1.1 fixes this. Only a frame
   completion sets FRAME_DONE there, and the bench run
   ``apb_reset_status`` passes in the sign-off set.
-* The hand-off has no abstract and no Liberty view of ``dpe_top``. The
-  chip takes the outline, pins and blockages from the GDS and times the
-  block from its netlist and parasitics.
-* The top's database carries supply pins only where its grid reaches
-  the die edge (M1, M2, M5, M6 and M8, seen on the layout of run
-  t14-gridroute), none on the M9 straps that the drop analysis feeds.
-  An abstract written from it would not show the intended connection.
+* The ECO's two new registers (``loaded`` and ``primed`` in the status
+  receiver) are plain flops on no scan chain, so scan does not test
+  them; the APB chain keeps its 143 flops.
+* The patch's wiring is copied without the router's mask colours; no
+  check of this project or of sign-off reads colours on ASAP7.
+* The top's Liberty views carry no grade derates and give the inputs'
+  checks at an ideal edge, so the chip adds up to 62 ps of hold and
+  59 ps of setup margin on the block's clock pins (hand-off document).
+  The early views are the tool's views with each clock-to-output arc
+  moved to the earliest arrival, a step of the project's own, and all
+  views cover the functional mode only.
 * No crosstalk analysis is run at either level. The partition closes
   setup and slew with its free M6 tracks filled by grounded wires, which
   gives the coupling capacitance of the top's crossing routes but no

@@ -273,3 +273,15 @@ clocks and estimated wires.
      - 20,417 / 38,157
      - 108.864 x 120.96 / 329.616 x 250.776
      - `r17-clean <r17-clean.rst>`_
+   * - r18-eco
+     - 7555b4f
+     - dpe_top
+     - functional ECO on the base of r17-clean (release 1.1's FRAME_DONE fix): 44 cells added, 24 removed, 627 + 4 nets routed again; SIGNOFF PASS with [frozen] and equivalence, own checks pass
+     - +95.0 / +19.1
+     - 0
+     - +7.9 / +3.5
+     - 0
+     - 0
+     - 20,417 / 38,177
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `r18-eco <r18-eco.rst>`_

@@ -12,93 +12,117 @@ identical hardened path partitions (`dpe_path`, six macros each).
 
 ![dpe_top overview](runs/dpe_top_overview.png)
 
-The routed top of run r17-clean (commit ec65d5e), 329.616 x 250.776 um:
+The routed top of run r18-eco (the ECO result), 329.616 x 250.776 um:
 the four partitions (blue) in their orientations, the 14 line-buffer
 macros (orange) in a bank at each end of the spine, and the top's placed
 cells as a density (green), most of them in the middle band level with
 the channel.
 
-**Commit ec65d5e is signed off as a whole.** From a fresh clone of it
-with an empty `build/` and `HOME` (run r17-clean), one `make signoff`
-gave SIGNOFF PASS at both levels with the record compared (28 checks
-passed at the partition, 29 at the top) and every one of the project's
-own checks passing, the top's clock-trunk report among them; `make
-handoff` built every view and read each one back, and `signoff run
---release` passed at both levels. `signoff/pending` is empty. Release
-1.0 (commit 21ccf77, run r16-release) stays as it was released, with
-the trunk report failing.
+**Release 1.1 in preparation: the FRAME_DONE fix as an ECO.** Only a
+frame completion now sets IRQ_STATUS.FRAME_DONE (design review C6;
+bench run `apb_reset_status` passes in the sign-off set). The top's
+layout is release 1.0's with a functional patch: `make top-final` still
+builds the released layout, and `make top-eco-final` copies the changed
+registers' fan-in cones into it, puts the new cells where fill stood,
+routes only the touched nets again and writes the final database and
+GDS, with every other cell and net as it was. The top's sign-off
+compares the result with the released layout under `[frozen]` and
+proves it equivalent to the new RTL's synthesis. On the working build
+(run r18-eco, the flow of commit 7555b4f) both levels read SIGNOFF PASS
+(31 checks passed at the top, with `[frozen]` and equivalence, and 29
+at the partition), the top's record was renewed, every own check
+passes and `make handoff` built and read back all 43 files, the top's
+new views among them. The release run from a fresh clone that release 1.1
+needs has not been made, so release 1.1 is not yet cut; commit ec65d5e
+(run r17-clean) is the last state signed off from a fresh clone, and
+release 1.0 (commit 21ccf77, run r16-release) stays as it was
+released.
 
-## Targets and measured results
+Changed since release 1.0:
 
-Figures of run r17-clean, the clean run of commit ec65d5e, unless the row names another.
-
-| target | required | measured | run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +19.3 ps, hold +3.5 ps; flat across the levels setup +19.3 ps, hold +3.5 ps | r17-clean |
-| throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
-| placed cells, all levels | about 96,000 | 119,825 (4 x 20,417 + 38,157) | r17-clean |
-| macros | 38 | 38 | RTL |
-| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | r17-clean |
-| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, r17-clean |
-| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, r17-clean |
-| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check, r17-clean |
-| partition channel | at most 12 um | 8.856 um | own check, r17-clean |
-| max transition 80 ps data | met | met at both levels (76.5 ps worst, top) | r17-clean |
-| clock slew 50 ps | met | partition 47.9 ps, top 47.3 ps at most | own check, r17-clean |
-| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | r17-clean |
-| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | r17-clean |
-| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, top 469.1 um, none below at either level | own check, r17-clean |
-| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, r17-clean |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | r17-clean |
-
-Timing of paths that touch the line-buffer and store macros, and the
-macros' share of power and drop, rest on a typical-only macro view
-scaled by the grade script, and are estimates.
-
-## Closed and open
-
-Closed in this round: the top's clock trunk, which now lies wholly on
-M6 and M7 outside pin access (runs t17-comb and r17-clean): the delay
-chains on the hub's two nets stand in a comb beside their driver, and
-every trunk net with a pin over 2 um from its others gets guides of its
-own on M6 and M7 before detailed routing; and one clean `make signoff`
-in which every check passes (run r17-clean). Closed before: release 1.0
-from a fresh clone (run r16-release), the top's outline (1.48:1 to
-1.314:1, both utilizations within 1.5 points, both die-area goals met),
-the trunk's first causes at the hub, a power-up reset case that a bench
-check found, and the interface's collision cases with a check each.
+- the RTL fix above, and the ECO stage that brings it to the layout
+  (integration notes, Functional ECO of release 1.1);
+- the top's GDS holds each cell's shapes once (release 1.0's held
+  every shape of 225 cells twice), and the hand-off's layout check
+  fails on a doubled shape;
+- the top's supply pins are its 109 M9 straps, in the database, the
+  GDS's labels and every view, in place of the grid's edge pins;
+- the hand-off carries `dpe_top`'s own abstract and Liberty views at
+  the slow, fast and typical corners, each read back by `make handoff`
+  (hand-off document);
+- the clock trunk on M6 and M7 alone and the clean run of commit
+  ec65d5e (run r17-clean).
 
 Open:
 
-- an APB reset alone sets IRQ_STATUS.FRAME_DONE (bench run
-  `apb_reset_status` fails and stays outside the sign-off set);
+- release 1.1's run from a fresh clone (`make signoff`, `make handoff`
+  and `signoff run --release` at both levels) has not been made;
+- the ECO routes 627 nets again, not only the 106 that are new or whose
+  pins changed: the router keeps no corner spacing to the wiring that
+  it holds, so
+  the nets within 2 um of a new cell and 15 nets named from sign-off's
+  routing reports of earlier rounds are routed again as well, and a
+  second pass routes 4 more nets alone (run r18-eco); those lists hold
+  for this layout only;
+- the ECO's two new registers are on no scan chain;
+- the top's Liberty views need up to 62 ps of hold and 59 ps of setup
+  margin on the block's clock pins, since they carry no grade derate
+  (hand-off document);
 - the top's hold buffers (4,647 final, run t17-comb) mostly serve shift
   paths across clock sections; stitching the chains by section
   (`SCAN_BY_SECTION=1`, off in the flow) took the tree step's 4,515 to
   1,519, but that layout missed the clock-pin slew at a lockup latch
   (70.0 ps) and is not in the flow (run t17-section); two branches of
   the tree spread by 56 and 77 ps inside themselves; the top's hold
-  slack is +3.5 ps;
+  slack is +3.4 ps (run r18-eco);
 - the trunk report passes on the signed-off layout, but the other
   placement of run t17-section left a jog of 0.19 um on M5 beside a
   partition tap, so the trunk step does not yet rule out short jogs
   below M6;
-- the top's GDS carries every shape of 225 of the 228 cells below
-  `dpe_path` twice: the stream-out reads the partition's GDS, standard
-  cells included, on top of the kit's, and adds the shapes of cells of
-  one name together (see the integration notes);
 - the partition's drop margin is thin (0.460% of 0.5%), the partition's
   clock-pin slew is 47.9 ps of 50, and 12 candidates would now come
   nearer the 96,000-cell estimate than 14 (specification, Placed cells
   by class).
 
+## Targets and measured results
+
+Figures of run r18-eco (the ECO result on the working build), unless the row names another; the partition is that of run r17-clean, unchanged.
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +19.1 ps, hold +3.5 ps; flat across the levels setup +19.1 ps, hold +3.5 ps | r18-eco |
+| throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
+| placed cells, all levels | about 96,000 | 119,845 (4 x 20,417 + 38,177) | r18-eco |
+| macros | 38 | 38 | RTL |
+| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | r18-eco |
+| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, r17-clean |
+| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, r18-eco |
+| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check, r18-eco |
+| partition channel | at most 12 um | 8.856 um | own check, r18-eco |
+| max transition 80 ps data | met | met at both levels (76.5 ps worst, top, in r17-clean) | r18-eco |
+| clock slew 50 ps | met | partition 47.9 ps, top 47.3 ps at most | own check, r18-eco |
+| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | r18-eco |
+| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | r18-eco |
+| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, top 469.1 um, none below at either level | own check, r18-eco |
+| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, r18-eco |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | r18-eco |
+| ECO on the released top | only the fix's cones; ports, pins, outline, placement and clock tree frozen | 44 cells added, 24 removed, none moved or resized; [frozen] and equivalence pass | r18-eco |
+
+Timing of paths that touch the line-buffer and store macros, and the
+macros' share of power and drop, rest on a typical-only macro view
+scaled by the grade script, and are estimates.
+
 ## RTL freeze
 
 The RTL is frozen at commit 26abc3c; a later change to `rtl/` needs a
 reason from a report, a review or a failing test, named in its commit.
-One has been made since: commit 4fc312b arms the store's access
+Two have been made since: commit 4fc312b arms the store's access
 assertions after the first cycle in reset, for the gate-level runs from
-the all-ones start state that failed in run t14-route. At the freeze a
+the all-ones start state that failed in run t14-route, and commit
+38907b5 lets only a frame completion set IRQ_STATUS.FRAME_DONE, for the
+bench run `apb_reset_status` that failed on release 1.0 (design review
+C6). The second reaches the layout as an ECO on release 1.0's top
+(integration notes, Functional ECO of release 1.1). At the freeze a
 partition has 14,989 synthesized and 20,262 placed cells (2,861.7 um²
 of standard cells, six macros of 4,213.4 um²), and the top 25,858
 synthesized and 38,831 placed cells (5,741.1 um², 14 macros and four
@@ -124,7 +148,10 @@ check and the four-state check.
 
 Other targets: `make path-final` and `make top-final` build the
 layouts to GDS (`path-views` writes the partition's abstract and its
-Liberty views, one corner a session, which the top reads), and
+Liberty views, one corner a session, which the top reads; `top-final`
+builds the released top, and `top-eco-final` the ECO on it that
+sign-off reads; `top-own-views` writes the top's abstract and Liberty
+views), and
 `make signoff` rebuilds every level and runs `signoff` and the
 project's own checks (`make check-own`). `make handoff` builds the
 hand-off views of both levels from the routed databases into
