@@ -31,7 +31,7 @@ $(ECO_RESULTS)/1_2_yosys.v:
 	$(MAKE) --no-print-directory top-eco-synth
 
 # the base layout, when the ECO asks for it first
-$(TOP_RESULTS)/6_final.odb:
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/1_2_yosys.v:
 	$(MAKE) --no-print-directory top-final
 
 top-eco-patch: $(ECO_RESULTS)/eco_edits.tcl
