@@ -1,4 +1,6 @@
-# Scan chains stitched by location after global placement; SCAN_CLOCK_CHAINS lists each clock port with its chain count, chains numbered in that order
+# Scan chains stitched by location after global placement
+
+# SCAN_CLOCK_CHAINS lists each clock port with its chain count; chains are numbered in that order.
 
 # Each chain holds the scan flops of one clock, in a serpentine order over
 # strips eight rows tall, and the flops of a clock are cut into equal runs.

@@ -1,4 +1,6 @@
-# Standard cells by Vt in a netlist (tclsh) or a database (openroad), named as argument or VT_DESIGN; fails when SLVT exceeds VT_SLVT_LIMIT percent (35)
+# Standard cells by Vt in a netlist or a database
+
+# The design is the argument or VT_DESIGN; the step fails when SLVT exceeds VT_SLVT_LIMIT percent (35).
 
 set design ""
 if {[info exists ::env(VT_DESIGN)]} {

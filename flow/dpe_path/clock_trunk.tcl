@@ -1,4 +1,7 @@
-# Clock trunk before the tree builder: root buffer at the clock pin, a hub at the centre of the clock sinks with the section gates and two taps, and the store macros' branch
+# Partition clock trunk before the tree builder
+
+# A root buffer at the clock pin, a hub at the centre of the clock sinks with the section gates
+# and two taps, and the store macros' branch.
 
 # The trunk runs from the root buffer to the hub buffer and on to the gates
 # and the taps beside it. It drives no register, so the global router keeps

@@ -1,4 +1,7 @@
-# Top clock trunk before the tree builder: root buffer at the clock pin, a repeater halfway up the spine, a hub at the spine's centre with the partition taps, the clock gates, the free-running tap and the line-buffer branch
+# Top clock trunk before the tree builder
+
+# A root buffer at the clock pin, a repeater halfway up the spine, and a hub at the spine's centre
+# with the partition taps, the clock gates, the free-running tap and the line-buffer branch.
 
 # The trunk runs from the root buffer at the south edge of the spine up the
 # spine to the hub, and from the hub across to a driver beside each
