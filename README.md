@@ -59,8 +59,7 @@ Open:
   and `signoff run --release` at both levels) has not been made;
 - the ECO routes 627 nets again, not only the 106 that are new or whose
   pins changed: the router keeps no corner spacing to the wiring that
-  it holds, so
-  the nets within 2 um of a new cell and 15 nets named from sign-off's
+  it holds, so the nets within 2 um of a new cell and 15 nets named from sign-off's
   routing reports of earlier rounds are routed again as well, and a
   second pass routes 4 more nets alone (run r18-eco); those lists hold
   for this layout only;
@@ -74,7 +73,7 @@ Open:
   1,519, but that layout missed the clock-pin slew at a lockup latch
   (70.0 ps) and is not in the flow (run t17-section); two branches of
   the tree spread by 56 and 77 ps inside themselves; the top's hold
-  slack is +3.4 ps (run r18-eco);
+  slack is +3.5 ps (run r18-eco);
 - the trunk report passes on the signed-off layout, but the other
   placement of run t17-section left a jog of 0.19 um on M5 beside a
   partition tap, so the trunk step does not yet rule out short jogs
