@@ -1,4 +1,7 @@
-# dpe_path partition flow on ORFS: path-synth to path-final, path-views, path-gpl-check, path-timing, path-vt, path-image
+# dpe_path partition flow on ORFS
+#
+# path-synth to path-final, path-views, path-gpl-check, path-timing,
+# path-vt, path-image.
 
 FLOW_HOME ?= /opt/orfs/flow
 PATH_CORES ?= 8

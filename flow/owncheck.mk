@@ -1,4 +1,6 @@
-# Project checks on the final layouts beyond the sign-off command: check-NAME LEVEL=dpe_path or dpe_top
+# Project checks on the final layouts beyond the sign-off command
+#
+# make check-NAME LEVEL=dpe_path or dpe_top
 
 LEVEL ?= dpe_path
 OWNCHECK_THREADS ?= 4

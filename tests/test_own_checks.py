@@ -1,4 +1,7 @@
-"""The project's own layout checks on small generated cases, each seen to pass and to fail on a bad copy."""
+"""The project's own layout checks on small generated cases.
+
+Each is seen to pass and to fail on a bad copy.
+"""
 
 import os
 import pathlib

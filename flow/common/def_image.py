@@ -1,4 +1,6 @@
-# Layout picture of a placed DEF for the run records: klayout -zz -rd defin=FILE -rd png=FILE -rd lefs=A,B,... -r def_image.py
+# Layout picture of a placed DEF for the run records
+#
+# klayout -zz -rd defin=FILE -rd png=FILE -rd lefs=A,B,... -r def_image.py
 import os
 
 import pya

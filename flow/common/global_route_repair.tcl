@@ -1,4 +1,6 @@
-# Slew repair again at global route, once the first one's repeaters are legal, to a wider margin; then hold
+# Slew repair again at global route, then hold
+#
+# Once the first repair's repeaters are legal, to a wider margin.
 
 # The first repair puts repeaters along the wires that cross the store
 # macros, and legalization moves them off the macros, so a small buffer can

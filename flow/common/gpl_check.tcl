@@ -1,4 +1,7 @@
-# CI checks on a placed database: names that match nothing, unconstrained endpoints, macro placement, supplies, free M6 tracks
+# CI checks on a placed database
+#
+# Names that match nothing, unconstrained endpoints, macro placement,
+# supplies, free M6 tracks.
 
 # Environment: CHECK_ODB, CHECK_SDC (one mode), CHECK_LIBS, CHECK_LAYOUT=1 for
 # the layout checks, which need only one mode, and CHECK_ENDPOINTS=0 for a

@@ -1,4 +1,7 @@
-# Routing tracks for both levels: M6 on a 12 nm offset, and with RESERVE_M6_TRACKS=1 every third M6 track left to the level above
+# Routing tracks for both levels
+#
+# M6 on a 12 nm offset, and with RESERVE_M6_TRACKS=1 every third M6 track
+# left to the level above.
 
 # M1 to M5 as the technology defines them
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036

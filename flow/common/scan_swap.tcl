@@ -1,4 +1,7 @@
-# Scan flop swap by odb: every DFFHQN becomes the SDFH of its drive and Vt, SE on SCAN_ENABLE_PORT; SCAN_EXCLUDE names registers that stay plain
+# Scan flop swap by odb
+#
+# Every DFFHQN becomes the SDFH of its drive and Vt, with SE on
+# SCAN_ENABLE_PORT; SCAN_EXCLUDE names registers that stay plain.
 
 # The kit's scan_replace does not work on ASAP7, so each flop is rebuilt
 # here: a new instance under the old name, with CLK, D and QN moved over.

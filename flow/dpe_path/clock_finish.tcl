@@ -1,4 +1,7 @@
-# After the tree builder: far registers, clock drivers sized, the trees balanced at the hub, constraints again, timing repair
+# After the tree builder
+#
+# Far registers, clock drivers sized, the trees balanced at the hub,
+# constraints again, timing repair.
 
 set block [ord::get_db_block]
 set delay_cell BUFx2_ASAP7_75t_L

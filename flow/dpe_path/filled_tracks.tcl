@@ -1,4 +1,7 @@
-# Setup and slew at the slow corner with the top's metal around the partition: every open M6 track filled and M7 at half density
+# Partition timing with the top's metal around it
+#
+# Setup and slew at the slow corner with every open M6 track filled and M7
+# at half density.
 
 # The top routes on the open M6 tracks and on M7 over the partition, which
 # the partition's own extraction sees empty. Here both are drawn as wires

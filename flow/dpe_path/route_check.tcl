@@ -1,4 +1,7 @@
-# Routed partition: no signal wire or via on a free M6 track, antennas, router markers, and wire length by layer; exits with 1 on a fault
+# Routed partition checks
+#
+# No signal wire or via on a free M6 track, antennas, router markers, and
+# wire length by layer; exits with 1 on a fault.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]

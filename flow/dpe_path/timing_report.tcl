@@ -1,4 +1,7 @@
-# Setup and hold of one stage's database under the committed constraints, at both corners, with clock figures once the tree is built
+# Setup and hold of one stage's database
+#
+# Under the committed constraints, at both corners, with clock figures once
+# the tree is built.
 
 # The flow's own constraints leave scan_en and test_mode free; these
 # reports read the mode as sign-off does, by case analysis.

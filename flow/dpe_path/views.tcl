@@ -1,4 +1,6 @@
-# Timing view of the final partition at one corner (VIEW_CORNER), and with the slow corner its abstract
+# Timing view of the final partition at one corner (VIEW_CORNER)
+#
+# With the slow corner, its abstract too.
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output, which hides hold at the top.

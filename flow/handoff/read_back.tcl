@@ -1,4 +1,7 @@
-# Read-back of one level's netlist, SPEF and written SDC at one corner in OpenSTA, or of a timing view in its wrapper
+# Read-back in OpenSTA at one corner
+#
+# One level's netlist, SPEF and written SDC, or a timing view in its
+# wrapper.
 
 foreach library $::env(HANDOFF_LIBRARIES) {
   read_liberty $library

@@ -1,4 +1,6 @@
-# Netlists of one level from its final database: one for timing, one with every cell and supply for LVS
+# Netlists of one level from its final database
+#
+# One for timing, one with every cell and supply for LVS.
 
 read_db $::env(HANDOFF_ODB)
 set block [ord::get_db_block]

@@ -1,4 +1,7 @@
-"""Reader for the structural netlists that OpenROAD and Yosys write; a statement it does not know stops it."""
+"""Reader for the structural netlists that OpenROAD and Yosys write.
+
+A statement it does not know stops it.
+"""
 
 import re
 

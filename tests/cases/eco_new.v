@@ -1,4 +1,5 @@
-// New netlist of the ECO tests: r1 takes a new register r2 in place of b, and the output is unchanged
+// New netlist of the ECO tests
+// r1 takes a new register r2 in place of b, and the output is unchanged.
 module dpe_top(clk, a, b, y);
   input clk;
   input a;
