@@ -115,5 +115,17 @@ The findings that the issue carries along stand where they were: the
 top's hold buffers (C3) are unchanged, since the patch touched none,
 top hold stays +3.5 ps, the partition's drop 0.460% of 0.5% and its
 clock-pin slew 47.9 of 50 ps; the partition was not rebuilt. The top's
-setup lost 0.2 ps and its skew grew by 2.4 ps; the paths and branches
-behind these two changes were not read.
+setup lost 0.2 ps and its skew grew by 2.4 ps. Read afterwards from
+this run's sign-off reports (slow corner, ``func``): the worst path is
+now ``u_front.u_input.skid_count[0]`` to ``position_row[11]`` at
++19.1 ps (+20.8 ps on the base), where the net that ``place12122``
+drives, routed again in the first pass, carries 13.83 fF in place of
+12.53 fF and the path arrives 1.9 ps later; the base's worst path
+(+19.3 ps, ``u_back.capture_upleft[50]`` to ``u_sum.sums[67]``) is
+unchanged. Among the first pass's nets are 20 clock nets of the 1,303:
+``pclk``'s port and root nets and 8 of its 16 leaf nets, and 10 nets
+of the core clock's far, spread and section branches, all within 2 um of a new
+cell or named in the free list. The skew change can come only from
+these nets and the two new sinks on a ``pclk`` leaf net; which sinks'
+arrivals moved was not read. Holding the clock nets in the ECO's
+routing was not tried.
