@@ -127,7 +127,8 @@ typical   42.4                 49.9                 1.0 and none
 ========  ===================  ===================  ==============================
 
 These margins, and the differences below, were measured on the top
-database of run r18-eco. The chip applies the slow corner's setup
+database of run r19-release (release 1.1), whose checksum is that of
+run r18-eco's. The chip applies the slow corner's setup
 margin and the slow and fast hold margins. The views give the scan
 chains in the functional mode only (hold at ``scan_in``, clock-to-output
 at ``scan_out``); scan shift is timed with the netlist and the shift
@@ -282,7 +283,7 @@ Each difference is the view's figure less the netlist's, largest in
 size; the worst is at ``disp_data[7]`` (1,352.4 ohms, ``T`` = 8.125 ps)
 but for the slow corner's hold, at ``scan_out[3]``. All 180 ports with
 a figure (110 inputs, 70 outputs) were compared, on the top database of
-run r18-eco (``make handoff`` of that run).
+run r19-release (``make handoff`` of that run).
 
 The top's GDS
 -------------

@@ -11,8 +11,8 @@ are specified in the interface document, and the algorithm, the resets
 and the clocking in the specification.
 
 Every measured figure in these notes names the run that made it: run
-r17-clean, the clean run of commit ec65d5e, for both
-levels, the layouts of the outline below.
+r19-release, the run of release 1.1 (commit d64dfaf) from a fresh
+clone, for both levels, the layouts of the outline below.
 
 Outline
 -------
@@ -129,19 +129,19 @@ The static drop limit of 2% per rail is shared out between the levels:
 ==================================  ==========  ============================
 share                               limit       measured
 ==================================  ==========  ============================
-inside a partition                  0.5%        0.460% (r17-clean)
-top, partitions as loads            1.5%        1.029% (r17-clean)
-stacked, at the M9 feed points      2.0%        1.49% (r17-clean)
+inside a partition                  0.5%        0.460% (r19-release)
+top, partitions as loads            1.5%        1.029% (r19-release)
+stacked, at the M9 feed points      2.0%        1.49% (r19-release)
 ==================================  ==========  ============================
 
 The block's levels take the whole 2%, measured from the feed points
 with an ideal supply there. Any drop in the chip's grid ahead of the
 feed points is therefore the chip's, outside the block's budget; the
 headroom that the block leaves unused at the feed points is
-0.51 points (run r17-clean). The analysis runs at the
+0.51 points (run r19-release). The analysis runs at the
 typical corner (0.7 V), with the activity of the bench's sustained
 workload and 1.2 mW on every macro. The block draws 229.7 mW in that
-workload (run r17-clean), an estimate, because the macros' share rests
+workload (run r19-release), an estimate, because the macros' share rests
 on their typical-only view.
 
 Clocks and resets
@@ -162,8 +162,8 @@ The two clocks have no phase relation. The block builds its own trees
 from each clock pin, with a limit of 50 ps on every clock slew at the
 slow corner. The mean insertion delay from the ``clk`` pin to the top's
 registers is 448.3 ps at the slow corner, and any two registers of
-the block, partitions included, lie within 109.5 ps of each other
-(sign-off, run r17-clean).
+the block, partitions included, lie within 111.9 ps of each other
+(sign-off, run r19-release).
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock (``u_core_reset_sync``,
@@ -275,7 +275,7 @@ inverted output only, so a chain of odd length delivers its input
 inverted. The synchronizers and the asynchronous-reset flops behind
 them are in no chain. The flow writes each level's chain list with its
 netlist; the lengths of the delivered layout are those of run
-r17-clean (741 and 742 flops in the partition, 1,166 to 1,168 flops
+r19-release (741 and 742 flops in the partition, 1,166 to 1,168 flops
 through each partition chain, and 143 in the APB chain).
 
 Constraints and the grade profile
@@ -324,11 +324,12 @@ Functional ECO of release 1.1
 -----------------------------
 
 Release 1.1 changes the RTL of the status receiver only (design review
-C6), and its layout is that of release 1.0 with a patch. ``make
-top-final`` still builds the released layout, the base: the top's flow
-reads ``rtl/`` with each file of ``flow/dpe_top/base`` in place of its
-namesake, and that folder keeps the status receiver as released, so
-the base's synthesis gives the same database as release 1.0's. ``make
+C6), and its top layout is the one signed off in run r17-clean
+(commit ec65d5e, with release 1.0's RTL) with a patch. ``make
+top-final`` still builds that layout, the base: the top's flow reads
+``rtl/`` with each file of ``flow/dpe_top/base`` in place of its
+namesake, and that folder keeps the status receiver of release 1.0, so
+the base's synthesis gives the same database as run r17-clean's. ``make
 top-eco-final`` then takes the base to the current RTL
 (``flow/dpe_top/eco.mk``):
 
@@ -358,7 +359,8 @@ The top's sign-off compares the result with the base under
 ``[frozen]`` (ports, pins, pin order, outline, placement and clock
 tree, with the removed cells and the two new clock sinks listed) and
 proves it equivalent to the current RTL's synthesis. Run r18-eco gives
-what the patch changed.
+what the patch changed; run r19-release built the stage from a fresh
+clone, with the same final database.
 
 Hand-off views
 --------------
@@ -405,19 +407,21 @@ share of the static drop, which assumes 1.2 mW on every active macro.
 Open items
 ----------
 
-* Release 1.1 is not yet cut: its run from a fresh clone (``make
-  signoff``, ``make handoff`` and ``signoff run --release`` at both
-  levels) has not been made. On the working build of the ECO (run
-  r18-eco) both levels read SIGNOFF PASS, the top with ``[frozen]``
-  and equivalence, and every own check passes; the last state signed
-  off from a fresh clone is commit ec65d5e (run r17-clean). The
-  sign-off list has no open row.
+* Release 1.1 is commit d64dfaf. Its run from a fresh clone (run
+  r19-release) read SIGNOFF PASS at both levels, the top with
+  ``[frozen]`` and equivalence, OWN CHECKS PASS, and ``make handoff``
+  read back all 43 files. The sign-off list has no open row.
 * The ECO's routing lists (``flow/dpe_top/eco_free_nets.txt`` and
   ``eco_fix_nets.txt``) come from sign-off's routing reports of earlier
   rounds on this layout; another patch needs rounds of its own, since
   the router keeps no corner spacing to the wiring it holds.
+* The ECO routes 20 clock nets again (``pclk``'s port, root and 8 leaf
+  nets, and 10 branch nets of the core clock), since they run within
+  2 um of a new cell or were named from sign-off's reports; the top's
+  skew grew by 2.4 ps (run r18-eco). Holding clock nets in the ECO was
+  not tried.
 * The top's hold slack is +3.5 ps at the fast corner, alone and in flat
-  timing across the levels (run r18-eco), and its hold buffers
+  timing across the levels (run r19-release), and its hold buffers
   (4,647) mostly serve shift paths from one clock section to the next.
 * In release 1.0 an APB reset alone sets IRQ_STATUS.FRAME_DONE
   although no frame completed, so software on release 1.0 should clear

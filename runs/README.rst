@@ -285,3 +285,15 @@ clocks and estimated wires.
      - 20,417 / 38,177
      - 108.864 x 120.96 / 329.616 x 250.776
      - `r18-eco <r18-eco.rst>`_
+   * - r19-release
+     - d64dfaf
+     - both
+     - release 1.1, fresh clone: make signoff (SIGNOFF PASS at both levels, the top with [frozen] and equivalence; OWN CHECKS PASS), make handoff (43 files), signoff run --release at both levels; ECO databases identical to r18-eco's
+     - +95.0 / +19.1
+     - 0
+     - +7.9 / +3.5
+     - 0
+     - 0
+     - 20,417 / 38,177
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `r19-release <r19-release.rst>`_

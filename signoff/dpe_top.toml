@@ -15,8 +15,8 @@ lef = "$partition_lef"
 gds = "build/dpe_path/results/asap7/dpe_path/base/6_final.gds"
 lib = { slow = "$partition_views/dpe_path_slow.lib", fast = "$partition_views/dpe_path_fast.lib", typical = "$partition_views/dpe_path_typical.lib" }
 
-# The final layout is the ECO stage's, on the base layout of release 1.0, and the netlist that it
-# is compared with is the synthesis of the current RTL.
+# The final layout is the ECO stage's, on the base layout (run r17-clean's, from release 1.0's
+# RTL), and the netlist that it is compared with is the synthesis of the current RTL.
 [files]
 synth = "build/dpe_top/results/asap7/dpe_top/eco/1_2_yosys.v"
 odb = "build/dpe_top/results/asap7/dpe_top/eco/6_final.odb"

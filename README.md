@@ -12,36 +12,39 @@ identical hardened path partitions (`dpe_path`, six macros each).
 
 ![dpe_top overview](runs/dpe_top_overview.png)
 
-The routed top of run r18-eco (the ECO result), 329.616 x 250.776 um:
+The routed top of release 1.1 (run r19-release), 329.616 x 250.776 um:
 the four partitions (blue) in their orientations, the 14 line-buffer
 macros (orange) in a bank at each end of the spine, and the top's placed
 cells as a density (green), most of them in the middle band level with
 the channel.
 
-**Release 1.1 in preparation: the FRAME_DONE fix as an ECO.** Only a
-frame completion now sets IRQ_STATUS.FRAME_DONE (design review C6;
-bench run `apb_reset_status` passes in the sign-off set). The top's
-layout is release 1.0's with a functional patch: `make top-final` still
-builds the released layout, and `make top-eco-final` copies the changed
-registers' fan-in cones into it, puts the new cells where fill stood,
-routes only the touched nets again and writes the final database and
-GDS, with every other cell and net as it was. The top's sign-off
-compares the result with the released layout under `[frozen]` and
-proves it equivalent to the new RTL's synthesis. On the working build
-(run r18-eco, the flow of commit 7555b4f) both levels read SIGNOFF PASS
-(31 checks passed at the top, with `[frozen]` and equivalence, and 29
-at the partition), the top's record was renewed, every own check
-passes and `make handoff` built and read back all 43 files, the top's
-new views among them. The release run from a fresh clone that release 1.1
-needs has not been made, so release 1.1 is not yet cut; commit ec65d5e
-(run r17-clean) is the last state signed off from a fresh clone, and
-release 1.0 (commit 21ccf77, run r16-release) stays as it was
-released.
+**Release 1.1 is commit d64dfaf (run r19-release).** From a fresh
+clone of that commit with an empty `build/` and HOME, `make signoff`
+read SIGNOFF PASS at both levels (28 checks passed at the partition; 31
+at the top, `[frozen]` against the base layout and equivalence
+with the new RTL's synthesis among them), with the record compared at
+both, and OWN CHECKS PASS; `make handoff` built and read back all 43
+files; and `signoff run --release` read the same at both levels. The
+ECO stage repeated exactly: its final database has the same checksum
+as that of run r18-eco. The lock check is not applicable in a clone
+outside the project's folder; it passed in the working checkout (run
+r18-eco). Commits after d64dfaf change run records, documents and
+comments only. Release 1.0 (commit 21ccf77, run r16-release) stays as
+it was released.
 
 Changed since release 1.0:
 
-- the RTL fix above, and the ECO stage that brings it to the layout
-  (integration notes, Functional ECO of release 1.1);
+- only a frame completion sets IRQ_STATUS.FRAME_DONE; on release 1.0
+  an APB reset alone set it (design review C6; bench run
+  `apb_reset_status` is in the sign-off set and passes);
+- the fix reaches the layout as a functional ECO on the top signed off
+  in run r17-clean (commit ec65d5e, release 1.0's RTL): `make
+  top-final` still builds that layout, the base, and `make
+  top-eco-final` copies the changed registers' fan-in cones into it (44
+  cells added, 24 removed, none moved or resized), puts the new cells
+  where fill stood, routes only the nets around them again and writes
+  the final database and GDS (integration notes, Functional ECO of
+  release 1.1); the partitions are untouched;
 - the top's GDS holds each cell's shapes once (release 1.0's held
   every shape of 225 cells twice), and the hand-off's layout check
   fails on a doubled shape;
@@ -50,19 +53,22 @@ Changed since release 1.0:
 - the hand-off carries `dpe_top`'s own abstract and Liberty views at
   the slow, fast and typical corners, each read back by `make handoff`
   (hand-off document);
-- the clock trunk on M6 and M7 alone and the clean run of commit
-  ec65d5e (run r17-clean).
+- the clock trunk on M6 and M7 alone (run r17-clean), and top setup
+  +19.1 ps and hold +3.5 ps, against +16.6 ps and +1.6 ps in release
+  1.0 (run r19-release, which compares the figures).
 
 Open:
 
-- release 1.1's run from a fresh clone (`make signoff`, `make handoff`
-  and `signoff run --release` at both levels) has not been made;
-- the ECO routes 627 nets again, not only the 106 that are new or whose
-  pins changed: the router keeps no corner spacing to the wiring that
-  it holds, so the nets within 2 um of a new cell and 15 nets named from sign-off's
-  routing reports of earlier rounds are routed again as well, and a
-  second pass routes 4 more nets alone (run r18-eco); those lists hold
-  for this layout only;
+- the ECO routes 627 nets again, and 4 in a second pass, not only the
+  106 that are new or whose pins changed: the router keeps no corner
+  spacing to the wiring that it holds, so the nets within 2 um of a
+  new cell and 15 nets named from sign-off's routing reports of
+  earlier rounds are routed again as well (run r18-eco); those lists
+  hold for this layout only;
+- 20 clock nets are among the nets that the ECO routes again (`pclk`'s
+  port, root and 8 leaf nets, and 10 branch nets of the core clock);
+  the top's skew grew by 2.4 ps and one path lost 1.9 ps to a rerouted
+  data net (run r18-eco); holding clock nets in the ECO was not tried;
 - the ECO's two new registers are on no scan chain;
 - the top's Liberty views need up to 62 ps of hold and 59 ps of setup
   margin on the block's clock pins, since they carry no grade derate
@@ -73,7 +79,7 @@ Open:
   1,519, but that layout missed the clock-pin slew at a lockup latch
   (70.0 ps) and is not in the flow (run t17-section); two branches of
   the tree spread by 56 and 77 ps inside themselves; the top's hold
-  slack is +3.5 ps (run r18-eco);
+  slack is +3.5 ps (run r19-release);
 - the trunk report passes on the signed-off layout, but the other
   placement of run t17-section left a jog of 0.19 um on M5 beside a
   partition tap, so the trunk step does not yet rule out short jogs
@@ -85,27 +91,27 @@ Open:
 
 ## Targets and measured results
 
-Figures of run r18-eco (the ECO result on the working build), unless the row names another; the partition is that of run r17-clean, unchanged.
+Figures of run r19-release (release 1.1, commit d64dfaf), unless the row names another; they equal those of run r18-eco, and the partition's those of run r17-clean.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +19.1 ps, hold +3.5 ps; flat across the levels setup +19.1 ps, hold +3.5 ps | r18-eco |
+| core clock, SS 0.63 V 100 C, 1.11 late derate | 1.0 GHz | partition setup +95.0 ps, hold +7.9 ps (FF); top setup +19.1 ps, hold +3.5 ps; flat across the levels setup +19.1 ps, hold +3.5 ps | r19-release |
 | throughput | 1 position a cycle | 1000 positions per 1000 cycles | bench `workload` |
-| placed cells, all levels | about 96,000 | 119,845 (4 x 20,417 + 38,177) | r18-eco |
+| placed cells, all levels | about 96,000 | 119,845 (4 x 20,417 + 38,177) | r19-release |
 | macros | 38 | 38 | RTL |
-| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | r18-eco |
-| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, r17-clean |
-| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, r18-eco |
-| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check, r18-eco |
-| partition channel | at most 12 um | 8.856 um | own check, r18-eco |
-| max transition 80 ps data | met | met at both levels (76.5 ps worst, top, in r17-clean) | r18-eco |
-| clock slew 50 ps | met | partition 47.9 ps, top 47.3 ps at most | own check, r18-eco |
-| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | r18-eco |
-| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | r18-eco |
-| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, top 469.1 um, none below at either level | own check, r18-eco |
-| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, r18-eco |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | r18-eco |
-| ECO on the released top | only the fix's cones; ports, pins, outline, placement and clock tree frozen | 44 cells added, 24 removed, none moved or resized; [frozen] and equivalence pass | r18-eco |
+| die area | at most 13,350 um² partition, 83,350 um² top | 13,168 um², 82,660 um² | r19-release |
+| partition outline and utilization | near-square, 53% | 108.864 x 120.96 um (1.11:1), 54.2% final | own check, r19-release |
+| top outline and utilization | about 1.3:1, 52% | 329.616 x 250.776 um (1.314:1), 52.6% final | own check, r19-release |
+| SLVT share | at most 35% a level | 16.3% partition, 5.0% top | own check, r19-release |
+| partition channel | at most 12 um | 8.856 um | own check, r19-release |
+| max transition 80 ps data | met | met at both levels (76.5 ps worst, top) | r19-release |
+| clock slew 50 ps | met | partition 47.9 ps, top 47.3 ps at most | own check, r19-release |
+| static IR drop | 0.5% partition, 1.5% top, 2% stacked | partition 0.460%, top 1.029%, 1.49% stacked | r19-release |
+| DRC, LVS | clean | clean at both levels (LVS as sign-off makes it on ASAP7: the GDS's metal and vias traced to the cells' pins, no device extraction) | r19-release |
+| clock trunk on M5-M6 / M6-M7 | no segment below | partition 43.2 um, top 469.1 um, none below at either level | own check, r19-release |
+| scan shift | every chain | 4 partition chains; 17 top chains through the partitions, pass | own check, r19-release |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; partition 28/30 and 16/20, top 30/30 and 17/20 | r19-release |
+| ECO on the signed-off top | only the fix's cones; ports, pins, outline, placement and clock tree frozen | 44 cells added, 24 removed, none moved or resized; [frozen] and equivalence pass | r19-release |
 
 Timing of paths that touch the line-buffer and store macros, and the
 macros' share of power and drop, rest on a typical-only macro view
@@ -120,7 +126,7 @@ assertions after the first cycle in reset, for the gate-level runs from
 the all-ones start state that failed in run t14-route, and commit
 38907b5 lets only a frame completion set IRQ_STATUS.FRAME_DONE, for the
 bench run `apb_reset_status` that failed on release 1.0 (design review
-C6). The second reaches the layout as an ECO on release 1.0's top
+C6). The second reaches the layout as an ECO on the top of run r17-clean
 (integration notes, Functional ECO of release 1.1). At the freeze a
 partition has 14,989 synthesized and 20,262 placed cells (2,861.7 um²
 of standard cells, six macros of 4,213.4 um²), and the top 25,858
@@ -148,7 +154,7 @@ check and the four-state check.
 Other targets: `make path-final` and `make top-final` build the
 layouts to GDS (`path-views` writes the partition's abstract and its
 Liberty views, one corner a session, which the top reads; `top-final`
-builds the released top, and `top-eco-final` the ECO on it that
+builds the base top (run r17-clean's layout), and `top-eco-final` the ECO on it that
 sign-off reads; `top-own-views` writes the top's abstract and Liberty
 views), and
 `make signoff` rebuilds every level and runs `signoff` and the
