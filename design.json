@@ -83,7 +83,7 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=crossing +core_period_ns=100",
-      "+test=apb_reset_status"
+      "+test=apb_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,7 @@ module dpe_tb;
   localparam logic [31:0] ID_VALUE = 32'h4450_4501;
   localparam logic [31:0] FRAME_DEFAULT = 32'h0009_0C28;
   localparam logic [31:0] PENALTY_DEFAULT = 32'h0002_6008;
+  localparam logic [31:0] PENALTY_BEFORE_RESETS = 32'h0002_6021;
 
   // clocks and reset lengths
   localparam real PCLK_PERIOD_NS = 10.0;
@@ -31,6 +32,7 @@ module dpe_tb;
   localparam real APB_DRIVE_NS = 1.0;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
+  localparam int LONG_APB_RESET_CYCLES = 40;
 
   // traffic patterns of the source and the sink
   localparam int TRAFFIC_FULL = 0;
@@ -153,6 +155,8 @@ module dpe_tb;
   logic traffic_shuffle_on = 1'b0;
   logic outputs_undefined = 1'b0;
   real core_release_ns = 0.0;
+  logic ready_awaited = 1'b0;
+  logic apb_reset_met = 1'b0;
 
   // APB side records, in pclk edges
   longint pclk_cycle = 0;
@@ -333,11 +337,21 @@ module dpe_tb;
       end
     end
 
-    // The register block sees the core's release two pclk edges late and only then sends the
-    // configuration, so tile_ready cannot rise sooner.
-    if (rst_n && tile_ready && $realtime - core_release_ns < 2.0 * PCLK_PERIOD_NS) begin
+    // The register block sees the core's release two pclk edges late and starts its send two
+    // edges after that, so tile_ready cannot rise sooner than four pclk periods after it. With
+    // the register block out of reset and a 1 ns clk, it rises within seven.
+    if (rst_n && tile_ready && $realtime - core_release_ns < 4.0 * PCLK_PERIOD_NS) begin
       fail($sformatf("tile_ready high %0.1f ns after the core reset ended, before a configuration could arrive",
                      $realtime - core_release_ns));
+    end
+    if (rst_n && tile_ready) begin
+      ready_awaited = 1'b0;
+    end
+    if (rst_n && ready_awaited && !apb_reset_met && powered_up && clk_period_ns <= 1.0
+        && $realtime - core_release_ns > 7.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("tile_ready still low %0.1f ns after the core reset ended, with the register block out of reset",
+                     $realtime - core_release_ns));
+      ready_awaited = 1'b0;
     end
 
     // tile stream
@@ -398,6 +412,16 @@ module dpe_tb;
     core_release_ns = $realtime;
   end
 
+  // whether an APB reset meets a core reset or the seven pclk periods after it
+  always @(negedge rst_n) begin
+    ready_awaited = 1'b1;
+    apb_reset_met = !presetn;
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_met = 1'b1;
+  end
+
   // STATUS.FRAMES starts again from 0 after either reset
   int reset_events = 0;
 
@@ -406,9 +430,25 @@ module dpe_tb;
     status_frames_seen = -1;
   end
 
+  // STATUS reads after the last APB reset, with the edge that completes each
+  real apb_release_ns = 0.0;
+  real status_read_ns [$];
+  logic [31:0] status_read_data [$];
+
+  always @(posedge presetn) begin
+    apb_release_ns = $realtime;
+    status_read_ns.delete();
+    status_read_data.delete();
+  end
+
   // APB-side checks
   always @(posedge pclk) begin
     pclk_cycle++;
+    if (presetn && apb_psel && apb_penable && apb_pready && !apb_pwrite
+        && apb_paddr[11:2] == ADDRESS_STATUS[11:2]) begin
+      status_read_ns.push_back($realtime);
+      status_read_data.push_back(apb_prdata);
+    end
 
     // edges at which a clearing write to IRQ_STATUS completes, and the first edge that shows irq high
     if (presetn && apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr[11:2] == ADDRESS_IRQ_STATUS[11:2]
@@ -759,6 +799,26 @@ module dpe_tb;
     end
   endtask
 
+  // Every STATUS read that completes eight pclk cycles or more after an APB reset's release
+  // shows the core's status: CORE_READY and the frame count.
+  task automatic expect_status_reloaded(input int count);
+    int late;
+    late = 0;
+    foreach (status_read_ns[k]) begin
+      if (status_read_ns[k] - apb_release_ns < 8.0 * PCLK_PERIOD_NS) begin
+        continue;
+      end
+      late++;
+      if (!status_read_data[k][0] || int'(status_read_data[k][31:16]) != count) begin
+        fail($sformatf("STATUS reads 0x%08h %0.1f ns after an APB reset's release, expected CORE_READY and FRAMES %0d",
+                       status_read_data[k], status_read_ns[k] - apb_release_ns, count));
+      end
+    end
+    if (late == 0) begin
+      fail("no STATUS read eight pclk cycles or more after the APB reset's release");
+    end
+  endtask
+
   // resets
   task automatic pulse_core_reset(input int cycles);
     rst_n = 1'b0;
@@ -792,6 +852,16 @@ module dpe_tb;
     presetn = 1'b1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  // both resets at once, as at power-up, between the parts of one run
+  task automatic restart();
+    wait_clk_phase();
+    fork
+      pulse_core_reset(int'(2.0 * PCLK_PERIOD_NS / clk_period_ns));
+      pulse_apb_reset(APB_RESET_CYCLES);
+    join
+    apb_expect_after_reset(ADDRESS_ID, ID_VALUE);
   endtask
 
   task automatic pulse_both_resets(input real core_delay_ns, input real apb_delay_ns);
@@ -1685,6 +1755,202 @@ module dpe_tb;
       end
     end
     expect_frames_counted(1);
+    expect_status_reloaded(1);
+  endtask
+
+  // The register block leaves an APB reset at the second pclk edge after presetn rises, and its
+  // request then crosses two clk stages, so tile_ready stays low until then from a core reset
+  // that the APB reset meets.
+  task automatic expect_not_ready_before_defaults();
+    logic watching;
+    watching = 1'b1;
+    fork
+      begin
+        @(negedge presetn);
+        @(posedge presetn);
+        repeat (2) @(posedge pclk);
+        repeat (2) @(posedge clk);
+        watching = 1'b0;
+      end
+      begin
+        while (watching) begin
+          @(negedge clk);
+          if (rst_n && tile_ready) begin
+            fail($sformatf("tile_ready high %0.1f ns after rst_n rose, with presetn %0b, before the register defaults could arrive",
+                           $realtime - core_release_ns, presetn));
+            break;
+          end
+        end
+      end
+    join
+  endtask
+
+  // test: an APB reset that meets the end of a core reset, with P1 = 33 sent before both. The
+  // first frame must wait for the defaults that the register block sends after its own reset.
+  // That frame has the default size and is offered frame_a, which has the default penalties. It
+  // stalls after frame_a's eleven rows, and its outputs up to then, in rows 0 to 5, are
+  // frame_a's. The next pass's core reset ends it.
+  task automatic test_config_after_resets();
+    real offsets [7];
+    int slot_a;
+    longint outputs;
+    longint start;
+    offsets = '{-6.0, -2.0, 2.0, 6.0, 10.0, 14.0, 18.0};
+    load_case("frame_a", slot_a);
+    wait_configured();
+    set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
+    for (int step = 0; step < 2 * 7; step++) begin
+      real offset;
+      offset = offsets[step / 2];
+
+      // one or two sends, so the handshake is left at either level
+      apb_write(ADDRESS_PENALTY, PENALTY_BEFORE_RESETS);
+      for (int send = 0; send <= step % 2; send++) begin
+        apb_write(ADDRESS_CTRL, 32'h1);
+        wait_send_done();
+      end
+
+      // core reset with a frame offered from its start, APB reset offset from its end
+      @(posedge pclk);
+      #(real'(random_below(10)));
+      wait_clk_phase();
+      fork
+        pulse_core_reset_with_frame(CORE_RESET_CYCLES, slot_a);
+        begin
+          #(clk_period_ns * real'(CORE_RESET_CYCLES) + offset);
+          pulse_apb_reset(APB_RESET_CYCLES);
+        end
+        expect_not_ready_before_defaults();
+      join
+
+      // first row of outputs
+      outputs = outputs_received;
+      start = clk_cycle;
+      while (outputs_received - outputs < POSITIONS_PER_ROW && clk_cycle - start < 6000) begin
+        @(negedge clk);
+      end
+      if (outputs_received - outputs < POSITIONS_PER_ROW) begin
+        fail($sformatf("%0d outputs in the first frame after an APB reset %0.1f ns from a core reset's end",
+                       outputs_received - outputs, offset));
+      end
+    end
+
+    // end the last frame
+    wait_clk_phase();
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_configured();
+    expect_quiet(100);
+  endtask
+
+  // test: a frame that completes inside an APB reset. STATUS.FRAMES must go from 0 to the core's
+  // count with no older count between, and FRAME_DONE must stay clear. The last two steps set
+  // IRQ_ENABLE in the first access after the release.
+  task automatic test_apb_reset_frames();
+    int raise_points [6];
+    int slot_a;
+    int serial;
+    int count;
+    int done;
+    longint start;
+    longint release_cycle;
+    logic reloaded;
+    logic [31:0] data;
+    logic write [8];
+    logic [11:0] address [8];
+    logic [31:0] zeros [8];
+    logic [31:0] read_data [8];
+    logic error [8];
+    raise_points = '{1, 10, 20, 38, 1, 38};
+    for (int k = 0; k < 8; k++) begin
+      write[k] = 1'b0;
+      address[k] = ADDRESS_STATUS;
+      zeros[k] = '0;
+    end
+    load_case("frame_a", slot_a);
+    configure(slot_a);
+    set_traffic(TRAFFIC_FULL, TRAFFIC_FULL);
+    done = frames_checked;
+    queue_frame(slot_a, serial);
+    wait_frames(done + 1, 40000);
+    count = 1;
+    for (int step = 0; step < 6; step++) begin
+      logic enable_first;
+      enable_first = step >= 4;
+      if (step > 0) begin
+        configure(slot_a);
+      end
+      expect_frames_counted(count);
+      repeat (30) @(posedge pclk);
+
+      // sink stopped with 12 outputs to come; disp_ready falls one edge after the mode changes
+      done = frames_checked;
+      queue_frame(slot_a, serial);
+      start = clk_cycle;
+      while (!(check_slot >= 0 && check_serial == serial && check_index >= case_positions[slot_a] - 13)
+             && clk_cycle - start < 20000) begin
+        @(negedge clk);
+      end
+      sink_mode = TRAFFIC_OFF;
+      wait_cycles(30);
+      if (check_slot < 0 || check_serial != serial) begin
+        fail("the frame ended before the APB reset");
+      end else begin
+        $display("step %0d: %0d outputs to come, disp_ready raised %0d pclk cycles into the APB reset", step,
+                 case_positions[slot_a] - check_index, raise_points[step]);
+      end
+
+      // completion inside the reset
+      fork
+        pulse_apb_reset(LONG_APB_RESET_CYCLES);
+        begin
+          #(PCLK_PERIOD_NS * real'(raise_points[step]));
+          sink_mode = TRAFFIC_FULL;
+        end
+      join
+      release_cycle = pclk_cycle;
+      count++;
+      if (frames_checked != done + 1) begin
+        fail("the frame's last output did not leave during the APB reset");
+      end
+
+      // STATUS.FRAMES from the release, back to back, because an older count may show for only
+      // a few pclk cycles
+      if (enable_first) begin
+        apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
+      end
+      reloaded = 1'b0;
+      for (int run = 0; run < 2; run++) begin
+        apb_back_to_back(5, write, address, zeros, read_data, error);
+        for (int k = 0; k < 5; k++) begin
+          check_status_read(read_data[k], reset_events);
+          if (int'(read_data[k][31:16]) == count) begin
+            reloaded = 1'b1;
+          end else if (read_data[k][31:16] != 16'h0) begin
+            fail($sformatf("STATUS.FRAMES reads %0d in read %0d after an APB reset in which frame %0d completed, expected 0 or %0d",
+                           read_data[k][31:16], 5 * run + k, count, count));
+          end
+        end
+      end
+      if (!reloaded) begin
+        fail($sformatf("STATUS.FRAMES not reloaded with %0d in ten reads after an APB reset", count));
+      end
+      expect_status_reloaded(count);
+
+      // FRAME_DONE and irq
+      if (!enable_first) begin
+        apb_write(ADDRESS_IRQ_ENABLE, 32'h1);
+      end
+      repeat (30) @(posedge pclk);
+      apb_read(ADDRESS_IRQ_STATUS, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("IRQ_STATUS reads 0x%08h after an APB reset in which a frame completed", data));
+      end
+      if (irq_rise_cycle > release_cycle) begin
+        fail($sformatf("irq rose %0d pclk cycles after the release of an APB reset in which a frame completed",
+                       irq_rise_cycle - release_cycle));
+      end
+    end
+    expect_quiet(300);
   endtask
 
   // watchdog
@@ -1708,6 +1974,9 @@ module dpe_tb;
       "workload": limit_ns = 60_000.0;
       "stalls": limit_ns = 200_000.0;
       "reset_sweep": limit_ns = 1_500_000.0;
+      "config_after_resets": limit_ns = 150_000.0;
+      "apb_reset_frames": limit_ns = 150_000.0;
+      "apb_resets": limit_ns = 300_000.0;
       default: limit_ns = 400_000.0;
     endcase
     fork
@@ -1726,6 +1995,15 @@ module dpe_tb;
       "registers": test_registers();
       "crossing": test_crossing();
       "apb_reset_status": test_apb_reset_status();
+      "config_after_resets": test_config_after_resets();
+      "apb_reset_frames": test_apb_reset_frames();
+      "apb_resets": begin
+        test_apb_reset_status();
+        restart();
+        test_apb_reset_frames();
+        restart();
+        test_config_after_resets();
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
