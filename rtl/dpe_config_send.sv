@@ -16,6 +16,7 @@ module dpe_config_send
   input  logic [SHIFT_BITS-1:0]   p2_shift,
   input  logic                    acknowledge,
   output logic                    request,
+  output logic                    bundle_valid,
   output logic [ROW_BITS-1:0]     bundle_rows,
   output logic [GROUP_BITS-1:0]   bundle_groups,
   output logic [PENALTY_BITS-1:0] bundle_p1,
@@ -28,6 +29,8 @@ module dpe_config_send
   logic transfer_open;
   logic send_wanted;
   logic start;
+  logic reset_seen_n;
+  logic running_seen;
 
   dpe_sync u_acknowledge_sync (
     .clk     (pclk),
@@ -35,22 +38,34 @@ module dpe_config_send
     .data_out(acknowledge_seen)
   );
 
-  assign transfer_open = request != acknowledge_seen;
-  assign start = rst_n && send_wanted && !transfer_open && core_running;
-  assign send_busy = send_wanted || transfer_open;
-
-  // request and pending send
+  // Both resets are asserted asynchronously, so neither reaches the bundle's enable or the
+  // request directly. Each is first taken by a flop, and bundle_valid is a second flop.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      request <= 1'b0;
-      send_wanted <= 1'b1;
-    end else begin
-      request <= request ^ start;
-      send_wanted <= (send_wanted && !start) || apply || !core_running;
-    end
+    reset_seen_n <= rst_n;
+    running_seen <= core_running;
   end
 
-  // The bundle takes no reset, so a register-block reset never changes it under a transfer.
+  // The core loads only while bundle_valid is high. A send starts only once bundle_valid has
+  // been high for a cycle, so the core sees it rise before the request toggles.
+  always_ff @(posedge pclk) begin
+    bundle_valid <= reset_seen_n && running_seen;
+  end
+
+  assign transfer_open = request != acknowledge_seen;
+  assign start = bundle_valid && send_wanted && !transfer_open;
+  assign send_busy = send_wanted || transfer_open;
+
+  // An APB reset returns the request to 0 one edge after bundle_valid falls, so the core
+  // sees bundle_valid low first and takes that request edge for no send.
+  always_ff @(posedge pclk) begin
+    if (!reset_seen_n && !bundle_valid) begin
+      request <= 1'b0;
+    end else begin
+      request <= request ^ start;
+    end
+    send_wanted <= (send_wanted && !start) || apply || !bundle_valid;
+  end
+
   always_ff @(posedge pclk) begin
     if (start) begin
       bundle_rows <= rows;

@@ -16,6 +16,7 @@ module dpe_status_receive (
 
   logic        request_seen;
   logic        capture;
+  logic        discarded;
   logic [15:0] frames_last;
 
   dpe_sync u_request_sync (
@@ -26,10 +27,13 @@ module dpe_status_receive (
 
   assign capture = request_seen != acknowledge;
 
-  // received status
+  // The APB reset holds the acknowledge at 0, so the first request after it carries a count
+  // from the start of that reset. That transfer is acknowledged without being taken
+  // (discarded), and STATUS is reloaded from the next one.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+      discarded <= 1'b0;
       frames <= '0;
       core_ready <= 1'b0;
     end else if (!core_running) begin
@@ -37,8 +41,11 @@ module dpe_status_receive (
       core_ready <= 1'b0;
     end else if (capture) begin
       acknowledge <= request_seen;
-      frames <= held_frames;
-      core_ready <= held_ready;
+      discarded <= 1'b1;
+      if (discarded) begin
+        frames <= held_frames;
+        core_ready <= held_ready;
+      end
     end
   end
 
@@ -56,7 +63,7 @@ module dpe_status_receive (
       primed <= 1'b0;
     end else begin
       frames_last <= frames;
-      loaded <= loaded || (core_running && capture);
+      loaded <= loaded || (core_running && capture && discarded);
       primed <= loaded;
     end
   end

@@ -248,6 +248,7 @@ module dpe_top
   // configuration to the core
   logic config_request;
   logic config_acknowledge;
+  logic config_valid;
 
   dpe_config_send u_config_send (
     .pclk           (pclk),
@@ -261,6 +262,7 @@ module dpe_top
     .p2_shift       (p2_shift),
     .acknowledge    (config_acknowledge),
     .request        (config_request),
+    .bundle_valid   (config_valid),
     .bundle_rows    (bundle_rows),
     .bundle_groups  (bundle_groups),
     .bundle_p1      (bundle_p1),
@@ -273,6 +275,7 @@ module dpe_top
     .clk        (clk),
     .rst_n      (core_rst_n),
     .request    (config_request),
+    .bundle_valid(config_valid),
     .acknowledge(config_acknowledge),
     .bundle_load(bundle_load)
   );
