@@ -8,11 +8,10 @@ TOP_CORES ?= $(NUM_CORES)
 
 .PHONY: all ci test bench function model-test own-tests early floorplan-check signoff signoff-path signoff-top handoff clean
 
-all: path-final path-views top-final top-eco-final
+all: path-final path-views top-final
 
 include flow/dpe_path.mk
 include flow/dpe_top.mk
-include flow/dpe_top/eco.mk
 include flow/checks.mk
 include flow/owncheck.mk
 include flow/handoff.mk
@@ -34,7 +33,7 @@ model-test:
 
 own-tests:
 	python3 -m pytest -q tests/test_own_checks.py tests/test_floorplan_check.py tests/test_cell_classes.py tests/test_handoff.py \
-	  tests/test_top_views.py tests/test_eco.py
+	  tests/test_top_views.py
 
 # Constraints and taps of each level before routing. The top takes the
 # partition's views from its globally placed database.
@@ -57,7 +56,7 @@ test: ci
 signoff-path: path-final path-views
 	signoff run signoff/dpe_path.toml --out $(SIGNOFF_OUT)/dpe_path
 
-signoff-top: top-final top-eco-final
+signoff-top: top-final
 	signoff run signoff/dpe_top.toml --out $(SIGNOFF_OUT)/dpe_top
 
 signoff: signoff-path signoff-top check-own

@@ -73,9 +73,22 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) route
 
-# 6_final.odb, its extracted SPEF and netlist, and the GDS
+# 6_final.odb, its extracted SPEF and netlist, and the GDS. The flow's own
+# stream-out writes every shape of a partition's cells twice, so the GDS is
+# streamed again from the final DEF, each cell's shapes once.
+TOP_KIT = $(FLOW_HOME)/platforms/asap7
+TOP_LOGS = $(TOP_WORK)/logs/asap7/dpe_top/base
+TOP_PARTITION_GDS = $(CURDIR)/build/dpe_path/results/asap7/dpe_path/base/6_final.gds
+
 top-final: top-route
 	$(TOP_ORFS) finish
+	python3 flow/dpe_top/stream_out.py --def $(TOP_RESULTS)/6_final.def --out $(TOP_RESULTS)/6_final.gds --top dpe_top \
+	  --tech $(TOP_KIT)/KLayout/asap7.lyt --lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TOP_KIT)/lef/fakeram_256x64.lef \
+	  --lef $(TOP_VIEWS)/dpe_path.lef $(foreach vt,L R SL,--library-gds $(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --partition-gds $(TOP_PARTITION_GDS) --allow-empty 'fakeram.*' > $(TOP_LOGS)/6_stream_out.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/6_stream_out.log; exit 1; }
+	@grep "^STREAM_OUT" $(TOP_LOGS)/6_stream_out.log
 
 # Layout picture of the final top
 top-image:
@@ -101,7 +114,7 @@ top-check: top-place
 # abstract, with the supply pins on the M9 straps, and at each corner a
 # Liberty view and its early companion for hold. Every input is a variable,
 # e.g. TOP_FINAL_DIR=DIR TOP_OWN_VIEWS=DIR.
-TOP_FINAL_DIR ?= $(TOP_WORK)/results/asap7/dpe_top/eco
+TOP_FINAL_DIR ?= $(TOP_RESULTS)
 TOP_OWN_VIEWS ?= $(TOP_WORK)/own_views
 TOP_VIEW_PARTITION ?= $(TOP_VIEWS)
 TOP_VIEW_SDC ?= constraints/dpe_top_func.sdc

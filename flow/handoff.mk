@@ -17,7 +17,7 @@ HANDOFF_PYTHON = openroad -no_init -no_splash -exit -threads 1 -python
 HANDOFF_LOGS = $(HANDOFF_OUT)/work
 HANDOFF_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 handoff_trunk = $(HANDOFF_PYTHON) scripts/checks/trunk_report.py --level $(1) \
-  --odb $(2)/results/asap7/$(1)/$(if $(filter dpe_top,$(1)),eco,base)/6_final.odb $(3) > $(HANDOFF_OUT)/$(1)/$(1)_trunk.rpt 2>&1; \
+  --odb $(2)/results/asap7/$(1)/base/6_final.odb $(3) > $(HANDOFF_OUT)/$(1)/$(1)_trunk.rpt 2>&1; \
   grep -q "^layer  *trunk um" $(HANDOFF_OUT)/$(1)/$(1)_trunk.rpt && \
   grep -E "^TRUNK (PASS|FAIL) $(1):" $(HANDOFF_OUT)/$(1)/$(1)_trunk.rpt || { tail -5 $(HANDOFF_OUT)/$(1)/$(1)_trunk.rpt; exit 1; }
 

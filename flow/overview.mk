@@ -2,7 +2,7 @@
 # The inputs and outputs can be set on the command line, for example
 # make top-overview TOP_OVERVIEW_ODB=old/6_final.odb TOP_OVERVIEW_PNG=/tmp/top.png
 
-TOP_OVERVIEW_ODB ?= $(CURDIR)/build/dpe_top/results/asap7/dpe_top/eco/6_final.odb
+TOP_OVERVIEW_ODB ?= $(CURDIR)/build/dpe_top/results/asap7/dpe_top/base/6_final.odb
 TOP_OVERVIEW_PNG ?= $(CURDIR)/build/dpe_top/dpe_top_overview.png
 PATH_OVERVIEW_ODB ?= $(CURDIR)/build/dpe_path/results/asap7/dpe_path/base/6_final.odb
 PATH_OVERVIEW_PNG ?= $(CURDIR)/build/dpe_path/dpe_path_overview.png

@@ -4,13 +4,11 @@
 
 LEVEL ?= dpe_path
 OWNCHECK_THREADS ?= 4
-# the top's final layout is the ECO stage's; its scan chains are the base's
-OWNCHECK_VARIANT = $(if $(filter dpe_top,$(LEVEL)),eco,base)
-OWNCHECK_RESULTS = $(CURDIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/$(OWNCHECK_VARIANT)
+OWNCHECK_RESULTS = $(CURDIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base
 ODB ?= $(OWNCHECK_RESULTS)/6_final.odb
 NETLIST ?= $(OWNCHECK_RESULTS)/6_final.v
 SPEF ?= $(OWNCHECK_RESULTS)/6_final.spef
-CHAINS ?= $(CURDIR)/build/$(LEVEL)/results/asap7/$(LEVEL)/base/scan_chains.txt
+CHAINS ?= $(OWNCHECK_RESULTS)/scan_chains.txt
 
 # the partition, as the top and flat timing see it
 PARTITION_RESULTS = $(CURDIR)/build/dpe_path/results/asap7/dpe_path/base
@@ -53,9 +51,10 @@ check-flat_timing:
 	python3 scripts/checks/flat_timing.py --netlist $(NETLIST) --block-netlist $(PARTITION_NETLIST) \
 	  --spef $(SPEF) --block-spef $(PARTITION_SPEF) --odb $(ODB) $(OWNCHECK_VIEWS) --threads $(OWNCHECK_THREADS)
 
-# Every check at both levels, each run to its end, then one verdict.
+# The four-state run of the RTL, every check at both levels, each run to its end, then one verdict.
 check-own:
 	@failed=""; \
+	$(OWNCHECK_MAKE) xcheck || failed="$$failed xcheck"; \
 	for level in dpe_path dpe_top; do \
 	  for check in $(OWNCHECK_LEVEL_CHECKS); do \
 	    $(OWNCHECK_MAKE) check-$$check LEVEL=$$level || failed="$$failed $$check/$$level"; \

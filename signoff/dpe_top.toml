@@ -15,47 +15,10 @@ lef = "$partition_lef"
 gds = "build/dpe_path/results/asap7/dpe_path/base/6_final.gds"
 lib = { slow = "$partition_views/dpe_path_slow.lib", fast = "$partition_views/dpe_path_fast.lib", typical = "$partition_views/dpe_path_typical.lib" }
 
-# The final layout is the ECO stage's, on the base layout (run r17-clean's, from release 1.0's
-# RTL), and the netlist that it is compared with is the synthesis of the current RTL.
 [files]
-synth = "build/dpe_top/results/asap7/dpe_top/eco/1_2_yosys.v"
-odb = "build/dpe_top/results/asap7/dpe_top/eco/6_final.odb"
-gds = "build/dpe_top/results/asap7/dpe_top/eco/6_final.gds"
-
-[frozen]
-start = "build/dpe_top/results/asap7/dpe_top/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The patch's cells replace the old cone of u_apb_regs.frame_done: its 24 cells are removed (placement),
-# and the two new registers of the status receiver join the pclk leaf net of frame_done (clock_tree).
-except = [
-  "_40044_",
-  "_40045_",
-  "_40046_",
-  "_40047_",
-  "_40048_",
-  "_40049_",
-  "_40050_",
-  "_40051_",
-  "_40052_",
-  "_40053_",
-  "_40054_",
-  "_40055_",
-  "_40056_",
-  "_40057_",
-  "_40058_",
-  "_40059_",
-  "_40060_",
-  "_40061_",
-  "_40062_",
-  "_40063_",
-  "_40064_",
-  "_40065_",
-  "_40066_",
-  "_40067_",
-  "u_status_receive.loaded$_SDFF_PN0_",
-  "u_status_receive.primed$_SDFF_PN0_",
-]
-reason = "functional ECO of release 1.1 (design review C6): frame_done's new fan-in cone replaces the 24 cells of the old one, which drive nothing after the patch and are removed, and the status receiver's new registers loaded and primed are sinks added to the pclk leaf net clknet_4_6__leaf_pclk; no other cell moved or was removed, and no other sink changed"
+synth = "build/dpe_top/results/asap7/dpe_top/base/1_2_yosys.v"
+odb = "build/dpe_top/results/asap7/dpe_top/base/6_final.odb"
+gds = "build/dpe_top/results/asap7/dpe_top/base/6_final.gds"
 
 # Supply feed points, one a rail every 40 um on the M9 straps
 [power]
@@ -130,14 +93,14 @@ reason = "APB words are 32-bit aligned and address bits 1:0 are ignored, as the 
 # clk and pclk crossings (the specification's configuration and status handshakes)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_send.request", "u_config_receive.acknowledge", "u_status_send.request", "u_status_receive.acknowledge"]
-reason = "request and acknowledge toggles of the configuration and status handshakes, each into a two-stage synchronizer of the other clock"
+from = ["u_config_send.request", "u_config_send.bundle_valid", "u_config_receive.acknowledge", "u_status_send.request", "u_status_receive.acknowledge"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, and the configuration sender's valid level, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_send.bundle_p1", "u_config_send.bundle_p2", "u_config_send.bundle_p2_shift", "u_config_send.bundle_rows", "u_config_send.bundle_groups"]
 to = ["u_front.u_input.pending_p1", "u_front.u_input.pending_p2", "u_front.u_input.pending_p2_shift", "u_front.u_input.pending_rows", "u_front.u_input.pending_groups"]
-reason = "configuration bundle held in pclk registers from the request toggle until its acknowledge; the core loads it when the synchronized request toggles"
+reason = "configuration bundle held in pclk registers from the request toggle until its acknowledge; the core loads it when the synchronized request toggles while the synchronized valid level is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -171,4 +134,22 @@ reason = "scan_en is held at 0 in func, so every scan flop takes D and no chain 
 [[fault]]
 name = "frame_event_primed_inverted"
 patch = "tests/faults/frame_event_primed_inverted.patch"
+fails = "bench"
+
+# configuration loaded only while the sender's valid level is high (APB reset after a core reset)
+[[fault]]
+name = "config_valid_ignored"
+patch = "tests/faults/config_valid_ignored.patch"
+fails = "bench"
+
+# STATUS reloaded from the second transfer after an APB reset, not from the first
+[[fault]]
+name = "status_first_transfer_taken"
+patch = "tests/faults/status_first_transfer_taken.patch"
+fails = "bench"
+
+# no load of a send that started as the core reset came, before the fresh send
+[[fault]]
+name = "config_armed_ignored"
+patch = "tests/faults/config_armed_ignored.patch"
 fails = "bench"

@@ -1,5 +1,8 @@
 """The ECO patch on a small placed layout: a changed register's cone and a new register, an
-equal function in other gates, and a new netlist that lost a register."""
+equal function in other gates, and a new netlist that lost a register.
+
+The ECO stage of release 1.1 is no longer part of the build, and this test is not part of
+continuous integration; both run at commit d64dfaf."""
 
 import json
 import os

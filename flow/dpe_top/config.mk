@@ -9,16 +9,7 @@ export PLATFORM = asap7
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-# The base layout is synthesised from the RTL of release 1.0: each file in
-# flow/dpe_top/base stands in for the one of its name in rtl/. The eco variant
-# reads rtl/ alone, and the ECO stage takes the base layout to its netlist.
-RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-BASE_RTL_FILES = $(wildcard $(DPE_TOP_FLOW)/base/*.sv)
-ifeq ($(FLOW_VARIANT),eco)
-export VERILOG_FILES = $(RTL_FILES)
-else
-export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(BASE_RTL_FILES)),$(file)))
-endif
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_BLACKBOXES = dpe_path
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dpe_top_func.sdc
 # the flow unsets SDC_FILE after synthesis, and the tree step reads it again
@@ -124,5 +115,6 @@ export POST_GLOBAL_ROUTE_TCL = $(DPE_TOP_FLOW)/global_route_repair.tcl
 # the clock layers get guides on M6-M7
 export PRE_DETAIL_ROUTE_TCL = $(DPE_TOP_FLOW)/trunk_reroute.tcl
 
-# final report: each port's net named after the port
-export PRE_FINAL_REPORT_TCL = $(DPE_TOP_FLOW)/port_net_names.tcl
+# final report: each port's net named after the port, and the supply pins
+# on the M9 straps in place of the grid's edge pins
+export PRE_FINAL_REPORT_TCL = $(DPE_TOP_FLOW)/final_report.tcl

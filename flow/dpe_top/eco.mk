@@ -1,9 +1,11 @@
-# Functional ECO of the top on the base layout: top-eco-synth, top-eco-patch, top-eco, top-eco-final
+# Functional ECO of release 1.1 on run r17-clean's top: top-eco-synth, top-eco-patch, top-eco, top-eco-final
 #
-# The base layout (variant base) is built from the RTL of release 1.0, with each file in
-# flow/dpe_top/base standing in for its namesake in rtl/ (flow/dpe_top/config.mk). The eco
-# variant synthesises rtl/ as it is, and the ECO stage takes the base's routed database to that
-# netlist without placing or routing anything else again.
+# Since release 1.2 the top is laid out from rtl/ again, and this stage is part of neither
+# the Makefile nor continuous integration. It runs at commit d64dfaf (release 1.1), where
+# the Makefile includes it and flow/dpe_top/config.mk builds the base layout (variant base)
+# from the RTL of release 1.0, with each file in flow/dpe_top/base standing in for its
+# namesake in rtl/. The eco variant synthesises rtl/ as it is, and the ECO stage takes the
+# base's routed database to that netlist without placing or routing anything else again.
 
 ECO_RESULTS = $(TOP_WORK)/results/asap7/dpe_top/eco
 ECO_REPORTS = $(TOP_WORK)/reports/asap7/dpe_top/eco

@@ -186,8 +186,7 @@ class Level:
     def __init__(self, name, work, signoff, out, own_views=None):
         self.name = name
         self.work = pathlib.Path(work).resolve()
-        # the top's final layout is the ECO stage's (flow/dpe_top/eco.mk)
-        self.results = self.work / "results" / "asap7" / name / ("eco" if name == "dpe_top" else "base")
+        self.results = self.work / "results" / "asap7" / name / "base"
         self.views = self.work / "views"
         self.own_views = pathlib.Path(own_views).resolve() if own_views else None
         self.signoff = pathlib.Path(signoff).resolve()
