@@ -226,27 +226,39 @@ first sign-off (run c2-clean), each with the run that showed it.
        them apart; the bench's notes give the reason for each.
      - mutant runs at both levels; the specification's bench notes.
    * - C5
-     - A power-up with both resets at their minimum length from a random
-       state raised ``tile_ready`` 4.3 ns after the core's release,
-       before any configuration had been sent: the register block's
-       request flop is cleared only at the first ``pclk`` edge, after an
-       8-cycle core reset has ended.
+     - The configuration request's return to its reset level in an APB
+       reset, and a request left by the power-up state, reach the core
+       as a request edge, so after a core reset the core could load a
+       bundle sent before that reset and start a frame with it. The
+       start of a send also took both asynchronous resets
+       combinationally into the bundle's enable.
      - serious
-     - When both resets start together, the core's reset also covers
-       2 ``pclk`` cycles (specification, Resets; integration notes).
-     - bench check on ``tile_ready`` after every core release; gate-level
-       runs from seeds and the all-ones state at both levels.
+     - The register block drives a valid level beside the request and
+       takes each reset through a flop of its own before it acts on it.
+       The core loads only while the level is high and once it has seen
+       it low since its own reset, and an APB reset lowers the level one
+       ``pclk`` edge before the request returns. When both resets start
+       together, the core's reset also covers 2 ``pclk`` cycles, for the
+       power-up state (specification, Configuration and Resets;
+       integration notes).
+     - bench run ``apb_resets`` and the top's faults
+       ``config_valid_ignored`` and ``config_armed_ignored``; bench
+       checks on ``tile_ready`` after every core release (at least four
+       and at most seven ``pclk`` periods); gate-level runs from seeds
+       and the all-ones state at both levels.
    * - C6
-     - An APB reset alone, after the core has counted frames, sets
-       IRQ_STATUS.FRAME_DONE although no frame completed: FRAMES returns
-       from 0 to the core's count, which the register block counts as a
-       completion.
+     - After an APB reset the first status transfer carries the count
+       from the start of the reset. Taken as the reload of FRAMES, it
+       brought back an older count when a frame completed during the
+       reset, and the next transfer's change of FRAMES set
+       IRQ_STATUS.FRAME_DONE although no frame had completed since the
+       reload.
      - low
-     - Closed in release 1.1. The status receiver sets ``loaded`` at its
-       first status transfer after its reset and ``primed`` one ``pclk``
-       cycle later, and ``frame_event`` requires ``primed``, so the
-       reload of FRAMES after an APB reset is not counted as a
+     - The status receiver acknowledges the first transfer after an APB
+       reset without taking it and reloads STATUS from the next, which
+       the core takes after that acknowledge. It sets ``loaded`` at that
+       reload and ``primed`` one ``pclk`` cycle later, and
+       ``frame_event`` requires ``primed``, so the reload is no
        completion.
-     - bench run ``apb_reset_status``, which now passes in the sign-off
-       set, and the top's fault ``frame_event_primed_inverted``, which
-       the bench catches.
+     - bench run ``apb_resets``, and the top's faults ``frame_event_primed_inverted`` and
+       ``status_first_transfer_taken``.

@@ -53,9 +53,9 @@ signal pins as placed on the south, north and west edges, and the
 supply as two pins, ``VDD`` and ``VSS``, with one port for each of the
 top's M9 straps (54 for ``VDD`` and 55 for ``VSS``). The chip connects
 the supply there and nowhere else. The power grid also reaches the die
-edge on M1, M2, M5, M6 and M8, but those ends are not pins: the ECO
-stage makes the M9 straps the supply pins in their place, and the view
-script stops on any supply pin shape off M9.
+edge on M1, M2, M5, M6 and M8, but those ends are not pins: the flow
+makes the M9 straps the supply pins in their place before its final
+report, and the view script stops on any supply pin shape off M9.
 
 The chip routes nothing over the block, so the obstructions close the
 whole outline on M1 to M8 and on the implant layers that the layout
@@ -172,7 +172,7 @@ make variable:
 =========================  ============================================  =====================================
 variable                   default                                       holds
 =========================  ============================================  =====================================
-``TOP_FINAL_DIR``          ``build/dpe_top/results/asap7/dpe_top/eco``   ``6_final.odb`` and ``.spef``
+``TOP_FINAL_DIR``          ``build/dpe_top/results/asap7/dpe_top/base``  ``6_final.odb`` and ``.spef``
 ``TOP_VIEW_PARTITION``     ``build/dpe_top/views``                       the partition's Liberty views
 ``TOP_VIEW_SDC``           ``constraints/dpe_top_func.sdc``              functional constraints
 ``TOP_VIEW_EXCEPTIONS``    ``constraints/dpe_top_views.sdc``             the views' own exceptions

@@ -183,14 +183,15 @@ presetn    4 ``pclk`` cycles
 =========  ==============================================================
 
 At power-up the core's reset must outlast the register block's first
-clearing ``pclk`` edge, or a configuration request left toggled by the
-power-up state reaches the core after its release and loads a bundle
-that was never sent.
+two ``pclk`` edges, at which its flops take the reset. Until then a
+configuration request and valid level left by the power-up state can
+reach the core.
 
 ``tile_ready`` and ``disp_valid`` fall as soon as ``rst_n`` is
 asserted. After a core reset ``pclk`` must run as well, because the
 core accepts no frame before the register block has sent it its
-configuration again. The release of either reset needs no timing
+configuration again. Either clock may stop while its reset is not
+asserted, and the transfers between the domains then wait for it. The release of either reset needs no timing
 against its clock. The constraints bound each reset input to one core
 period from the pin to its synchronizers, with no hold check, so the
 chip must deliver it free of glitches.
@@ -320,48 +321,6 @@ uncertainty in place of 30 and 8 ps. A flat analysis of the top with the
 partition's netlist and parasitics needs no such margin and reads the
 derates itself (``make check-flat_timing``).
 
-Functional ECO of release 1.1
------------------------------
-
-Release 1.1 changes the RTL of the status receiver only (design review
-C6), and its top layout is the one signed off in run r17-clean
-(commit ec65d5e, with release 1.0's RTL) with a patch. ``make
-top-final`` still builds that layout, the base: the top's flow reads
-``rtl/`` with each file of ``flow/dpe_top/base`` in place of its
-namesake, and that folder keeps the status receiver of release 1.0, so
-the base's synthesis gives the same database as run r17-clean's. ``make
-top-eco-final`` then takes the base to the current RTL
-(``flow/dpe_top/eco.mk``):
-
-#. The current RTL is synthesised in the flow's ``eco`` variant; its
-   netlist is the one that sign-off compares the layout with.
-#. ``eco_patch.py`` compares the two syntheses endpoint by endpoint,
-   first by structure and then by 4,096 random patterns on the
-   registers and inputs, and copies the fan-in cone of every changed
-   endpoint into the base database. New registers join the leaf clock
-   net of a register of the same clock in their cone. Base cells that
-   drive nothing after the patch are removed, and each new cell takes
-   the place of fill, so no base cell moves.
-#. ``eco_route.py`` and ``eco_route.tcl`` route again only the nets whose
-   pins changed, those with M1 to M4 wiring within 2 um of a new cell
-   and those that ``eco_free_nets.txt`` names. Every other net is held
-   as fixed shapes in a scratch copy, and the new wiring is copied back
-   and checked shape for shape. A second pass routes the nets of
-   ``eco_fix_nets.txt`` alone in the same way. The router keeps no
-   corner spacing to held wiring, and both lists hold the nets of the
-   corner-spacing errors that sign-off found in earlier rounds (run
-   r18-eco).
-#. Fill closes the gaps, the supply pins are put on the M9 straps, and
-   the flow's final report and the project's stream-out write the
-   database, netlist, parasitics and GDS.
-
-The top's sign-off compares the result with the base under
-``[frozen]`` (ports, pins, pin order, outline, placement and clock
-tree, with the removed cells and the two new clock sinks listed) and
-proves it equivalent to the current RTL's synthesis. Run r18-eco gives
-what the patch changed; run r19-release built the stage from a fresh
-clone, with the same final database.
-
 Hand-off views
 --------------
 
@@ -411,28 +370,22 @@ Open items
   r19-release) read SIGNOFF PASS at both levels, the top with
   ``[frozen]`` and equivalence, OWN CHECKS PASS, and ``make handoff``
   read back all 43 files. The sign-off list has no open row.
-* The ECO's routing lists (``flow/dpe_top/eco_free_nets.txt`` and
-  ``eco_fix_nets.txt``) come from sign-off's routing reports of earlier
-  rounds on this layout; another patch needs rounds of its own, since
-  the router keeps no corner spacing to the wiring it holds.
-* The ECO routes 20 clock nets again (``pclk``'s port, root and 8 leaf
-  nets, and 10 branch nets of the core clock), since they run within
-  2 um of a new cell or were named from sign-off's reports; the top's
-  skew grew by 2.4 ps (run r18-eco). Holding clock nets in the ECO was
-  not tried.
 * The top's hold slack is +3.5 ps at the fast corner, alone and in flat
   timing across the levels (run r19-release), and its hold buffers
   (4,647) mostly serve shift paths from one clock section to the next.
 * In release 1.0 an APB reset alone sets IRQ_STATUS.FRAME_DONE
-  although no frame completed, so software on release 1.0 should clear
-  the bit after an APB reset. Release 1.1 fixes this. Only a frame
-  completion sets FRAME_DONE there, and the bench run
-  ``apb_reset_status`` passes in the sign-off set.
-* The ECO's two new registers (``loaded`` and ``primed`` in the status
-  receiver) are plain flops on no scan chain, so scan does not test
-  them; the APB chain keeps its 143 flops.
-* The patch's wiring is copied without the router's mask colours; no
-  check of this project or of sign-off reads colours on ASAP7.
+  although no frame completed. In releases 1.0 and 1.1 a frame that
+  completes during an APB reset brings back an older STATUS.FRAMES
+  and sets FRAME_DONE, and an APB reset that meets the end of a core
+  reset can start the next frame with the bundle sent before the core
+  reset. On those releases software should clear FRAME_DONE after an
+  APB reset, and an APB reset should start only once ``tile_ready`` has
+  risen after a core reset, unless both resets are asserted together.
+  Release 1.2 fixes all three (design review C5 and C6).
+* A STATUS read in the ``pclk`` cycle in which the register block
+  first sees a core reset can return a mix of the old and the new frame
+  count, since the core reset's asynchronous assertion reaches the
+  status transfer's enable; it reads 0 from the next cycle.
 * The top's Liberty views carry no grade derates and give the inputs'
   checks at an ideal edge, so the chip adds up to 62 ps of hold and
   59 ps of setup margin on the block's clock pins (hand-off document).

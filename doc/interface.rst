@@ -114,12 +114,14 @@ Fields not listed read 0 and ignore writes.
   configuration. STATUS.SEND_BUSY is 1 from a send request until its
   acknowledge returns, including a send that waits for the core to
   leave reset. STATUS.FRAMES counts completed frames modulo 65,536 and
-  clears with the core reset. STATUS trails the core by up to about
-  ten ``pclk`` cycles.
+  clears with the core reset. STATUS trails the core by at most ten
+  ``pclk`` cycles. After an APB reset STATUS.CORE_READY and STATUS.FRAMES
+  read 0 until the core's status is reloaded, within eight ``pclk``
+  cycles of the release.
 * IRQ_STATUS.FRAME_DONE is set only by a frame completion, when the core
   counts a frame, and cleared by writing 1. A set in the same cycle as
-  the clearing write wins. The first status transfer after an APB reset
-  reloads STATUS.FRAMES from 0 with the core's count and does not set it.
+  the clearing write wins. The reload of STATUS after an APB reset does
+  not set it.
   ``irq`` is ``FRAME_DONE and IRQ_ENABLE.FRAME_DONE``, registered.
 
 Requests that meet
@@ -193,23 +195,34 @@ tell which.
        waits for the core to leave reset, with STATUS.SEND_BUSY at 1.
      - ``registers``
    * - An APB reset during a transfer
-     - The bundle holds until the core has acknowledged it. The reset
-       returns the request to its reset level, which the core may take
-       as a further request for the same bundle and load again, which
-       changes nothing. The core goes on with its configuration and
-       applies the defaults that the register block sends after the
-       release at its next frame start.
-     - ``resets``
+     - The bundle holds, and the core loads it at most once. The reset
+       returns the request to its reset level only after the valid
+       level has fallen, and the core does not take that edge as a
+       send. The core goes on with its configuration and applies the
+       defaults that the register block sends after the release at its
+       next frame start.
+     - ``resets``, ``apb_resets``
+   * - An APB reset that meets a core reset, or comes after it before
+       the register block's fresh send
+     - ``tile_ready`` stays low until the register block, out of its
+       reset, has sent its defaults, and the first frame runs with them.
+     - ``apb_resets``
    * - An access during an APB reset, or at its end
      - No access completes in reset, and ``apb_pready``, ``apb_pslverr``
-       and ``irq`` are low. The first access completes as the APB section
-       states.
+       and ``irq`` fall at once. The first access completes as the APB
+       section states.
      - ``resets``
    * - An APB reset alone while the core has counted frames
-     - The registers return to their defaults. STATUS.FRAMES reads 0
-       until the first status transfer and then the core's count. That
-       return is no frame completion and leaves FRAME_DONE at 0.
-     - ``apb_reset_status``
+     - The registers return to their defaults. STATUS.CORE_READY and
+       STATUS.FRAMES read 0 until the reload and then the core's status.
+       That reload is no frame completion and leaves FRAME_DONE at 0.
+     - ``apb_resets``
+   * - A frame that completes during an APB reset, or before the reload
+       after it
+     - The frame is counted in STATUS.FRAMES, which never shows the
+       count from before the completion once reloaded, and FRAME_DONE
+       stays 0.
+     - ``apb_resets``
    * - A core reset, and STATUS.FRAMES
      - The count clears to 0, which does not set FRAME_DONE.
      - ``registers``, ``resets``
@@ -226,7 +239,8 @@ tell which.
      - ``resets``
    * - The tile stream in the first cycles after a core reset
      - ``tile_ready`` stays low until the configuration has arrived,
-       which takes at least two ``pclk`` periods after ``rst_n`` rises.
+       which takes at least four ``pclk`` periods after ``rst_n`` rises
+       and, with the register block out of reset, at most seven.
      - every run, on every core reset
    * - ``tile_valid`` without ``tile_ready``
      - Nothing is transferred, and the source may change or withdraw the
@@ -267,10 +281,14 @@ These cases have no bench run or assertion, or only part of one:
 * ``scan_en`` at 1 during operation has none. The RTL has no chains, and
   the gate-level runs hold ``scan_en`` at 0. The scan shift check shows
   that the chains shift, not what operation meets afterwards.
-* A frame that completes during an APB reset, or before the first
-  status transfer after it, is counted in STATUS.FRAMES but does not
-  set FRAME_DONE, because that transfer is taken as a reload. No run
-  aims at that window.
+* An APB reset that arrives in the ``pclk`` cycle in which a send starts
+  lets that send complete with the values from before the reset
+  (specification, Configuration). No run aims at that cycle.
+* A core reset asserted close to the ``pclk`` edge at which the register
+  block takes a status transfer can leave STATUS.FRAMES with a mix of
+  the old and the new count for one ``pclk`` cycle, before it clears to
+  0, since the register block takes the core reset's asynchronous
+  assertion into that transfer's enable. No run aims at that edge.
 * A write that completes in the very cycle in which a waiting send
   starts is order free. The run ``crossing`` makes writes during a
   transfer but does not aim at that cycle.

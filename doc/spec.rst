@@ -340,6 +340,13 @@ next frame can start. A source may present the next frame's first
 positions during the flush, and the skid buffer may hold up to two of
 them.
 
+At full rate, with ``disp_ready`` high throughout, the next frame's
+first position is taken in the cycle after the last one, and its second
+2,606 cycles after the last one, so ``tile_ready`` is low for the 2,604
+cycles of the flush. Every position's output is offered 2,606 cycles
+after the position is taken. After a full stall ``tile_ready`` rises at
+the second ``clk`` edge at which ``disp_ready`` is high.
+
 A dummy position carries zero samples. Dummies write the line buffer
 and the previous-row stores, which is harmless, because every real
 output depends only on real input positions of its own frame: the
@@ -359,19 +366,42 @@ bundle it received as pending and applies it at the next frame start,
 so configuration never changes inside a frame. A frame never starts
 before the core has received a bundle since its own reset.
 
+Beside the request the register block drives a valid level, which is
+high while the block is out of reset and sees the core out of reset.
+The core loads a bundle only on a request edge that it sees while the
+valid level is high, and only once it has seen the level low since its
+own reset. The sending logic takes each reset through a flop of its
+own before it acts on it, and a send starts only when the valid level
+has been high for a ``pclk`` cycle, so the core sees the level rise
+before the request toggles. An APB reset lowers the valid level one
+``pclk`` edge before it returns the request to its reset level. The core
+therefore never takes that edge as a send, and the bundle changes only
+when a send starts. A send that starts at the edge at which the
+register block first sees an APB reset completes with the values that
+the registers held before it.
+
 A request that is still open when the core resets is closed without a
-load, and the register block sends again once it sees the core out of
-reset. The first frame after a core reset therefore always runs with the
-register values of that fresh send, never with an older bundle.
+load, and so is one that starts at the edge at which the register
+block first sees the core reset. The register block sends again once
+it sees the core out of reset and is out of reset itself. The first
+frame after a core reset therefore always runs with the register values
+of that fresh send, never with an older bundle. When an APB reset meets
+a core reset, or comes before the fresh send, that send follows the APB
+reset and carries the defaults.
 
 The status (frames completed and the core's ready bit) is carried back
 continuously by a second handshake, and trails the core by at most ten
 ``pclk`` cycles. Only a frame completion sets ``IRQ_STATUS.FRAME_DONE``.
-The clearing of the frame count by a core reset does not set it, and
-neither does the first status transfer after an APB reset, which
-reloads ``STATUS.FRAMES`` from 0 with the core's count. A frame that
-completes during an APB reset, or before that first transfer, is
-therefore counted in ``STATUS.FRAMES`` but does not set ``FRAME_DONE``.
+The clearing of the frame count by a core reset does not set it. An APB
+reset holds the register block's acknowledge at 0, so the status that
+the core holds for its first transfer after the reset may date from the
+start of the reset. The register block therefore acknowledges that
+transfer without taking it, and reloads ``STATUS`` from the next one,
+which the core takes after that acknowledge. Until the reload
+``STATUS.CORE_READY`` and ``STATUS.FRAMES`` read 0, and the reload does
+not set ``FRAME_DONE``. A frame that completes during an APB reset, or
+before the reload, is therefore counted in ``STATUS.FRAMES`` but does
+not set ``FRAME_DONE``.
 
 The tag pipeline of the front loads in reset like every other stage. Its
 reset fills the tile tags with the tiles of the positions before frame
@@ -397,12 +427,13 @@ event                          behaviour
                                values, and APB accesses complete normally throughout,
                                with ``STATUS.CORE_READY`` at 0.
 ``presetn`` alone              The registers return to their defaults, ``irq``,
-                               ``apb_pready`` and ``apb_pslverr`` are low, and no access
-                               completes. The core goes on with the configuration it has.
-                               After the release the register block sends its defaults,
-                               which the core applies at its next frame start.
-                               ``STATUS.FRAMES`` reads 0 until the first status transfer
-                               reloads the core's count, which leaves ``FRAME_DONE`` clear.
+                               ``apb_pready`` and ``apb_pslverr`` fall at once, and no
+                               access completes. The core goes on with the configuration it
+                               has. After the release the register block sends its
+                               defaults, which the core applies at its next frame start.
+                               ``STATUS.CORE_READY`` and ``STATUS.FRAMES`` read 0 until
+                               the core's status is reloaded, which leaves ``FRAME_DONE``
+                               clear.
 both                           Both of the above.
 =============================  ============================================================
 
@@ -417,14 +448,11 @@ rst_n      8 ``clk`` cycles, and when both resets are asserted at once,
 presetn    4 ``pclk`` cycles
 =========  ==============================================================
 
-The register block's configuration request is reset on a ``pclk`` edge,
-up to one ``pclk`` cycle after ``presetn`` is asserted. When both resets
-start together, the core's reset must outlast that edge and the
-request's synchronizer, or a request left toggled by the power-up state
-reaches the core after its release and loads the register block's
-bundle before the block has sent one. At 8 ``clk`` cycles alone, a
-power-up from a random state raised ``tile_ready`` 4.3 ns after the
-release in gate-level runs.
+When both resets start together, as at power-up, the register block's
+own flops take the reset only at its first two ``pclk`` edges. Until
+then a valid level and a request left by the power-up state can reach
+the core, so the core's reset must outlast those edges. The 2 ``pclk``
+cycles are needed for that and are not margin.
 
 A pipeline stage is clocked only through a gate opened by ``adv``. If
 ``rst_n`` came while the output was stalled, ``adv`` would stay 0 for
@@ -441,6 +469,9 @@ clock      period      domain
 clk        1.0 ns      the engine, the line buffer and the partitions
 pclk       10 ns       the APB register block, asynchronous to ``clk``
 =========  ==========  ================================================
+
+Either clock may stop while its reset is not asserted. The transfers
+between the domains then wait for it.
 
 In the ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks
 run at 10 ns. The clock-gate test enables come straight from the
@@ -795,7 +826,7 @@ disparity word with the reference model's word for its case in
 every cycle, counts the outputs of each frame, and reads STATUS and
 IRQ_STATUS. The four partition copies are tested where they stand.
 Every run of the table is a sign-off run of ``dpe_top``, and every run
-but ``apb_reset_status`` is one of ``dpe_path`` as well.
+but ``apb_resets`` is one of ``dpe_path`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -831,10 +862,15 @@ but ``apb_reset_status`` is one of ``dpe_path`` as well.
    * - ``crossing``
      - with a 100 ns core clock, writes and APPLY writes during a
        configuration transfer
-   * - ``apb_reset_status``
-     - an APB reset alone after a counted frame, with IRQ_STATUS read
-       from the first access after the release while the first status
-       transfer brings STATUS.FRAMES back to the core's count
+   * - ``apb_resets``
+     - three parts, each begun with both resets at once: an APB reset
+       alone after a counted frame, with IRQ_STATUS read from the first
+       access after the release while the reload brings STATUS.FRAMES
+       back to the core's count; frames that complete at four points
+       inside a 40-cycle APB reset, with STATUS read back to back from
+       the release; and an APB reset at seven offsets from -6 to +18 ns
+       around the end of an 8-cycle core reset, after P1 = 33 was sent,
+       at both levels of the configuration handshake
 
 Mutants that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,7 +917,8 @@ run that was tried with them on the store's assertion.
        core leaves reset one ``clk`` edge early and stays idle until its
        configuration arrives. The register block sends it only after its
        own copy of the core reset has released through two ``pclk``
-       stages, and the request then crosses two ``clk`` stages, so
+       stages and two further flops, and the request then crosses two
+       ``clk`` stages, so
        ``tile_ready`` rises in the same cycle either way. STATUS may
        change one status transfer earlier, within the ten ``pclk``
        cycles by which it may trail the core.
