@@ -96,10 +96,49 @@ set_propagated_clock [all_clocks]
 # between the store columns ended 40 um from theirs, at 48 ps of slew after
 # global routing). Registers over 20 um from the driver of their leaf net
 # move to a copy of that driver at their centroid, fed from the driver's
-# input, so they keep their level in the tree. The store macros keep the
-# buffers drawn for them.
+# input, so they keep their level in the tree. The far registers of one net
+# can lie in places far apart (two FIFO registers and four lockup latches
+# 70 um apart), and one copy between them then needed two repeaters, which
+# put the FIFO registers 60 ps behind the other port registers. So each
+# group of far registers, every one within 20 um of another of its group,
+# gets a copy of its own. The store macros keep the buffers drawn for them.
 set far_um 20.0
 set split 0
+
+proc near_groups {iterms distance} {
+  set groups {}
+  set left $iterms
+  while {[llength $left]} {
+    set group [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set rest {}
+      foreach iterm $left {
+        lassign [[$iterm getInst] getLocation] x y
+        set near 0
+        foreach member $group {
+          lassign [[$member getInst] getLocation] member_x member_y
+          if {abs($x - $member_x) + abs($y - $member_y) <= $distance} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend group $iterm
+          set grown 1
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set left $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
 foreach net [clock_nets [$block findNet clock_hub]] {
   set registers [clock_sinks $net]
   set driver [driver_of $net]
@@ -108,8 +147,6 @@ foreach net [clock_nets [$block findNet clock_hub]] {
   }
   lassign [$driver getLocation] driver_x driver_y
   set far {}
-  set far_x 0
-  set far_y 0
   foreach iterm $registers {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
@@ -117,29 +154,43 @@ foreach net [clock_nets [$block findNet clock_hub]] {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $far_um]} {
       lappend far $iterm
+    }
+  }
+  set groups [near_groups $far [ord::microns_to_dbu $far_um]]
+  set index 0
+  foreach group $groups {
+    incr split
+    set far_x 0
+    set far_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
       incr far_x $x
       incr far_y $y
     }
-  }
-  if {[llength $far]} {
-    incr split
-    set x [expr {$far_x / [llength $far]}]
-    set y [expr {$far_y / [llength $far]}]
+    set x [expr {$far_x / [llength $group]}]
+    set y [expr {$far_y / [llength $group]}]
     set name clock_far_[$net getName]
+    if {$index > 0} {
+      append name _$index
+    }
+    incr index
     set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_driver]
     set far_net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $far_net
-    foreach iterm $far {
+    foreach iterm $group {
       $iterm disconnect
       $iterm connect $far_net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 854 [format "%s: %d registers over %.0f um from the driver, on a copy of it among them" \
-      [$net getName] [llength $far] $far_um]
+  }
+  if {[llength $far]} {
+    utl::info FLW 854 [format "%s: %d registers over %.0f um from the driver, on %d copies of it among them" \
+      [$net getName] [llength $far] $far_um [llength $groups]]
   }
 }
+
 # far tree buffers
 # One level above the leaves, the tree builder gave a BUFx24 fifteen leaf
 # buffers spread over 56 um, 54 ps of slew after routing. Buffers over 30 um
