@@ -15,16 +15,16 @@ dpe_path,timed_endpoints,13010
 dpe_path,wire_length_um,131766
 dpe_top,bench_cycles,13870
 dpe_top,bench_positions_per_kcycle,1000
-dpe_top,cell_area_um2,5695.88
+dpe_top,cell_area_um2,5771.93
 dpe_top,core_area_um2,82410.6
 dpe_top,die_area_um2,82659.8
-dpe_top,excepted_endpoints,265
+dpe_top,excepted_endpoints,269
 dpe_top,exceptions,17
-dpe_top,hold_slack_ns,0.003533
+dpe_top,hold_slack_ns,0.002097
 dpe_top,max_delays_ns,1
 dpe_top,period_ns,1
-dpe_top,power_mw,229.751
-dpe_top,setup_slack_ns,0.019149
-dpe_top,synth_cells,25970
-dpe_top,timed_endpoints,31197
-dpe_top,wire_length_um,297126
+dpe_top,power_mw,229.927
+dpe_top,setup_slack_ns,0.020684
+dpe_top,synth_cells,26250
+dpe_top,timed_endpoints,31225
+dpe_top,wire_length_um,294507
