@@ -297,3 +297,27 @@ clocks and estimated wires.
      - 20,417 / 38,177
      - 108.864 x 120.96 / 329.616 x 250.776
      - `r19-release <r19-release.rst>`_
+   * - t20-crossings
+     - 31b7255
+     - both
+     - the mended crossings laid out from ``rtl/`` (no ECO): partition SIGNOFF PASS unchanged; top SIGNOFF FAIL on port skew (60.3 ps at two FIFO registers behind a far-register copy with two repeaters) and on the record
+     - +95.0 / +24.0
+     - 0
+     - +7.9 / +1.9
+     - 0
+     - 0
+     - 20,417 / 39,034
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `t20-crossings <t20-crossings.rst>`_
+   * - t21-groups
+     - b3cf1dc
+     - dpe_top
+     - t20-crossings from the tree step, a leaf-driver copy for each group of far registers: port skew 33.8 ps, every check but the record passes; record renewed (signoff run --record, SIGNOFF PASS, 30 checks); OWN CHECKS PASS
+     - +20.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 39,012 (+14 macros, 4 partitions)
+     - 329.616 x 250.776
+     - `t21-groups <t21-groups.rst>`_
