@@ -121,14 +121,13 @@ ideal edge.
 ========  ===================  ===================  ==============================
 corner    input setup (ps)     input hold (ps)      output setup and hold (ps)
 ========  ===================  ===================  ==============================
-slow      59.4                 62.1                 1.2 and none
-fast      32.5                 42.5                 1.0 and none
-typical   42.4                 49.9                 1.0 and none
+slow      60.9                 61.7                 1.3 and none
+fast      34.4                 42.2                 1.2 and none
+typical   44.0                 49.4                 1.1 and none
 ========  ===================  ===================  ==============================
 
 These margins, and the differences below, were measured on the top
-database of run r19-release (release 1.1), whose checksum is that of
-run r18-eco's. The chip applies the slow corner's setup
+database of run r20-release (release 1.2). The chip applies the slow corner's setup
 margin and the slow and fast hold margins. The views give the scan
 chains in the functional mode only (hold at ``scan_in``, clock-to-output
 at ``scan_out``); scan shift is timed with the netlist and the shift
@@ -263,8 +262,8 @@ pin (6 fF), and ``R = 0`` at an input. Linear interpolation between
 load points adds nothing, because the view's tables are the driver's
 own table at the driver's own load points, which the netlist session
 interpolates in the same way. On the database named above ``R`` lies
-between 60.8 and 1,352.4 ohms, so the tolerance runs from 0.375 to
-8.125 ps.
+between 66.2 and 929.5 ohms, so the tolerance runs from 0.407 to
+5.587 ps.
 
 The check compares at the constraints' own load and at an ideal input
 edge, where the views were written. How far a real edge moves the
@@ -274,16 +273,17 @@ margins above and is not a tolerance.
 ========  ================  ===============  ==========================
 corner    worst setup (ps)  worst hold (ps)  tolerance at the worst (ps)
 ========  ================  ===============  ==========================
-slow      2.885             2.860            8.125
-fast      3.290             3.242            8.125
-typical   2.828             2.889            8.125
+slow      2.534             2.522            5.077
+fast      2.196             2.265            5.587 and 5.077
+typical   2.259             2.345            4.897 and 5.077
 ========  ================  ===============  ==========================
 
 Each difference is the view's figure less the netlist's, largest in
-size; the worst is at ``disp_data[7]`` (1,352.4 ohms, ``T`` = 8.125 ps)
-but for the slow corner's hold, at ``scan_out[3]``. All 180 ports with
-a figure (110 inputs, 70 outputs) were compared, on the top database of
-run r19-release (``make handoff`` of that run).
+size; the worst is at ``disp_data[0]`` (844.5 ohms, ``T`` = 5.077 ps)
+but for the fast corner's setup, at ``disp_valid`` (929.5 ohms), and
+the typical corner's setup, at ``disp_data[4]`` (814.5 ohms). All 180
+ports with a figure (110 inputs, 70 outputs) were compared, on the top
+database of run r20-release (``make handoff`` of that run).
 
 The top's GDS
 -------------

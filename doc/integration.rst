@@ -11,8 +11,8 @@ are specified in the interface document, and the algorithm, the resets
 and the clocking in the specification.
 
 Every measured figure in these notes names the run that made it: run
-r19-release, the run of release 1.1 (commit d64dfaf) from a fresh
-clone, for both levels, the layouts of the outline below.
+r20-release, the run of release 1.2 from a fresh clone, for both
+levels, the layouts of the outline below.
 
 Outline
 -------
@@ -129,19 +129,19 @@ The static drop limit of 2% per rail is shared out between the levels:
 ==================================  ==========  ============================
 share                               limit       measured
 ==================================  ==========  ============================
-inside a partition                  0.5%        0.460% (r19-release)
-top, partitions as loads            1.5%        1.029% (r19-release)
-stacked, at the M9 feed points      2.0%        1.49% (r19-release)
+inside a partition                  0.5%        0.460% (r20-release)
+top, partitions as loads            1.5%        1.031% (r20-release)
+stacked, at the M9 feed points      2.0%        1.49% (r20-release)
 ==================================  ==========  ============================
 
 The block's levels take the whole 2%, measured from the feed points
 with an ideal supply there. Any drop in the chip's grid ahead of the
 feed points is therefore the chip's, outside the block's budget; the
 headroom that the block leaves unused at the feed points is
-0.51 points (run r19-release). The analysis runs at the
+0.51 points (run r20-release). The analysis runs at the
 typical corner (0.7 V), with the activity of the bench's sustained
-workload and 1.2 mW on every macro. The block draws 229.7 mW in that
-workload (run r19-release), an estimate, because the macros' share rests
+workload and 1.2 mW on every macro. The block draws 229.9 mW in that
+workload (run r20-release), an estimate, because the macros' share rests
 on their typical-only view.
 
 Clocks and resets
@@ -161,9 +161,9 @@ presetn    .          west edge, M4         APB reset, active low, asynchronous 
 The two clocks have no phase relation. The block builds its own trees
 from each clock pin, with a limit of 50 ps on every clock slew at the
 slow corner. The mean insertion delay from the ``clk`` pin to the top's
-registers is 448.3 ps at the slow corner, and any two registers of
-the block, partitions included, lie within 111.9 ps of each other
-(sign-off, run r19-release).
+registers is 452.3 ps at the slow corner, and any two registers of
+the block, partitions included, lie within 112.4 ps of each other
+(sign-off, run r20-release).
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock (``u_core_reset_sync``,
@@ -276,8 +276,8 @@ inverted output only, so a chain of odd length delivers its input
 inverted. The synchronizers and the asynchronous-reset flops behind
 them are in no chain. The flow writes each level's chain list with its
 netlist; the lengths of the delivered layout are those of run
-r19-release (741 and 742 flops in the partition, 1,166 to 1,168 flops
-through each partition chain, and 143 in the APB chain).
+r20-release (741 and 742 flops in the partition, 1,166 to 1,168 flops
+through each partition chain, and 149 in the APB chain).
 
 Constraints and the grade profile
 ---------------------------------
@@ -366,13 +366,13 @@ share of the static drop, which assumes 1.2 mW on every active macro.
 Open items
 ----------
 
-* Release 1.1 is commit d64dfaf. Its run from a fresh clone (run
-  r19-release) read SIGNOFF PASS at both levels, the top with
-  ``[frozen]`` and equivalence, OWN CHECKS PASS, and ``make handoff``
-  read back all 43 files. The sign-off list has no open row.
-* The top's hold slack is +3.5 ps at the fast corner, alone and in flat
-  timing across the levels (run r19-release), and its hold buffers
-  (4,647) mostly serve shift paths from one clock section to the next.
+* Release 1.2 is commit c2b9a7a. Its run from a fresh clone (run
+  r20-release) read SIGNOFF PASS at both levels and OWN CHECKS PASS,
+  and ``make handoff`` read back all 43 files. The sign-off list has no
+  open row.
+* The top's hold slack is +2.1 ps at the fast corner, alone and in flat
+  timing across the levels (run r20-release), and its 5,152 hold
+  buffers mostly serve shift paths from one clock section to the next.
 * In release 1.0 an APB reset alone sets IRQ_STATUS.FRAME_DONE
   although no frame completed. In releases 1.0 and 1.1 a frame that
   completes during an APB reset brings back an older STATUS.FRAMES
@@ -388,7 +388,7 @@ Open items
   status transfer's enable; it reads 0 from the next cycle.
 * The top's Liberty views carry no grade derates and give the inputs'
   checks at an ideal edge, so the chip adds up to 62 ps of hold and
-  59 ps of setup margin on the block's clock pins (hand-off document).
+  61 ps of setup margin on the block's clock pins (hand-off document).
   The early views are the tool's views with each clock-to-output arc
   moved to the earliest arrival, a step of the project's own, and all
   views cover the functional mode only.

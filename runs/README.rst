@@ -321,3 +321,15 @@ clocks and estimated wires.
      - 39,012 (+14 macros, 4 partitions)
      - 329.616 x 250.776
      - `t21-groups <t21-groups.rst>`_
+   * - r20-release
+     - c2b9a7a
+     - both
+     - release 1.2, fresh clone (started at b3cf1dc, moved to c2b9a7a before the top's sign-off): make signoff (SIGNOFF PASS at both levels, record compared; OWN CHECKS PASS, the four-state run among them), make handoff (43 files); top layout identical to t21-groups
+     - +95.0 / +20.7
+     - 0
+     - +7.9 / +2.1
+     - 0
+     - 0
+     - 20,417 / 39,012
+     - 108.864 x 120.96 / 329.616 x 250.776
+     - `r20-release <r20-release.rst>`_

@@ -40,5 +40,6 @@ four-state run, the trunk (470.1 um on M6-M7, none below), clock-pin
 slew (45.5 ps at the slow corner), the floorplan figures (52.8%, SLVT
 7.6%), scan shift through the 17 top chains (the ``pclk`` chain now has
 149 flops, the new registers of both handshakes among them) and flat
-timing. The hand-off was not built from this layout; run r20-release
-builds it from a fresh clone.
+timing. ``make handoff HANDOFF_RUN=t21-groups`` built and read back all
+43 files, the top's views within 2.534 ps for setup and 2.522 ps for
+hold of its netlist and parasitics.
