@@ -190,11 +190,13 @@ reach the core.
 ``tile_ready`` and ``disp_valid`` fall as soon as ``rst_n`` is
 asserted. After a core reset ``pclk`` must run as well, because the
 core accepts no frame before the register block has sent it its
-configuration again. Either clock may stop while its reset is not
-asserted, and the transfers between the domains then wait for it. The release of either reset needs no timing
-against its clock. The constraints bound each reset input to one core
-period from the pin to its synchronizers, with no hold check, so the
-chip must deliver it free of glitches.
+configuration again, and ``clk`` must run for 2 ``pclk`` periods after
+``rst_n`` rises. Otherwise either clock may stop while its reset is
+not asserted, and the transfers between the domains then wait for it.
+The release of either reset needs no timing against its clock. The
+constraints bound each reset input to one core period from the pin to
+its synchronizers, with no hold check, so the chip must deliver it free
+of glitches.
 
 Bring-up
 ~~~~~~~~

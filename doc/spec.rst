@@ -344,8 +344,10 @@ At full rate, with ``disp_ready`` high throughout, the next frame's
 first position is taken in the cycle after the last one, and its second
 2,606 cycles after the last one, so ``tile_ready`` is low for the 2,604
 cycles of the flush. Every position's output is offered 2,606 cycles
-after the position is taken. After a full stall ``tile_ready`` rises at
-the second ``clk`` edge at which ``disp_ready`` is high.
+after the position is taken, except the next frame's first position,
+which waits in the skid buffer through the flush and is offered 5,210
+cycles after it is taken. After a full stall ``tile_ready`` rises at the
+``clk`` edge after the first one at which ``disp_ready`` is high.
 
 A dummy position carries zero samples. Dummies write the line buffer
 and the previous-row stores, which is harmless, because every real
@@ -470,8 +472,9 @@ clk        1.0 ns      the engine, the line buffer and the partitions
 pclk       10 ns       the APB register block, asynchronous to ``clk``
 =========  ==========  ================================================
 
-Either clock may stop while its reset is not asserted. The transfers
-between the domains then wait for it.
+Either clock may stop while its reset is not asserted, except that
+``clk`` must run for 2 ``pclk`` periods after ``rst_n`` rises. The
+transfers between the domains then wait for it.
 
 In the ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks
 run at 10 ns. The clock-gate test enables come straight from the

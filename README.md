@@ -61,7 +61,8 @@ Changed since release 1.1:
   and its failure fails the verdict;
 - the specification and the interface give the cycle counts around a
   frame, say that `irq`, `apb_pready` and `apb_pslverr` fall at once in
-  an APB reset, and that either clock may stop outside its reset.
+  an APB reset, and that either clock may stop outside its reset,
+  except that `clk` must run for 2 `pclk` periods after `rst_n` rises.
 
 Open:
 
