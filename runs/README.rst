@@ -324,7 +324,7 @@ clocks and estimated wires.
    * - r20-release
      - c2b9a7a
      - both
-     - release 1.2, fresh clone (started at b3cf1dc, moved to c2b9a7a before the top's sign-off): make signoff (SIGNOFF PASS at both levels, record compared; OWN CHECKS PASS, the four-state run among them), make handoff (43 files); top layout identical to t21-groups
+     - release 1.2, fresh clone (started at b3cf1dc, moved to c2b9a7a before the top's sign-off): make signoff (SIGNOFF PASS at both levels, record compared; OWN CHECKS PASS, the four-state run among them), make handoff (43 files); later signoff run --release on the clone's build (SIGNOFF PASS at both levels); top layout identical to t21-groups
      - +95.0 / +20.7
      - 0
      - +7.9 / +2.1

@@ -27,8 +27,9 @@ was started at commit b3cf1dc and moved to c2b9a7a, which adds only the
 top's record, before the top's sign-off read it (run record). The lock
 check is not applicable in a clone outside the project's folder; it
 passed in the working checkout (run t21-groups). `signoff run
---release` was not run on this release. Commits after c2b9a7a change
-run records and documents only.
+--release` on the clone's build read SIGNOFF PASS at both levels (run
+r20-release). Commits after c2b9a7a change run records and documents
+only.
 Releases 1.1 (commit d64dfaf, run r19-release) and 1.0 (commit 21ccf77,
 run r16-release) stay as they were released.
 
